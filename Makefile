@@ -178,13 +178,16 @@ early-tile: tile-place
 	signoff run signoff/duc_tile.toml --early $(TILE_BUILD)/5_place.odb
 
 early-top: sherman_duc-place sherman_duc-views
-	signoff run signoff/sherman_duc.toml --early $(BUILD)/sherman_duc/5_place.odb
+	signoff run signoff/sherman_duc.toml --early $(BUILD)/sherman_duc/5_place.odb -D tile_views=$(SHERMAN_DUC_TILE_VIEWS)
 
 ci: model-check function-tile function-top ci-tile sherman_duc-place sherman_duc-check early-tile early-top
 
 # every level to GDS, then sign-off and the project's own netlist and layout checks; hours, so outside CI
 .PHONY: signoff
-signoff: tile-final tile-views sherman_duc-final sherman_duc-gds
+# The top is made by a second make, so that it reads the views of the tile just routed.
+signoff:
+	$(MAKE) tile-final tile-views
+	$(MAKE) sherman_duc-final sherman_duc-gds
 	status=0; \
 	signoff run signoff/duc_tile.toml || status=1; \
 	signoff run signoff/sherman_duc.toml || status=1; \

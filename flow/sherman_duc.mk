@@ -2,22 +2,22 @@ SHERMAN_DUC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SHERMAN_DUC_FLOW := $(SHERMAN_DUC_ROOT)/flow/sherman_duc
 SHERMAN_DUC_BUILD ?= $(SHERMAN_DUC_ROOT)/build/flow/sherman_duc
 SHERMAN_DUC_THREADS ?= $(if $(THREADS),$(THREADS),4)
-SHERMAN_DUC_ROUTE_THREADS ?= 6
+SHERMAN_DUC_ROUTE_THREADS ?= 8
 SHERMAN_DUC_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 
-# tile views: the routed tile's own once its flow has written all four, else views written here from the placed
-# tile; the placed database is named as the tile flow names it, so that a clean checkout builds the tile first,
-# while a tile that exists is only read
+# tile views: the routed tile's own once its flow has written all four, else views written here from the tile's
+# latest database, routed or placed; the placed database is named as the tile flow names it, so that a clean
+# checkout builds the tile first, while a tile that exists is only read
 SHERMAN_DUC_TILE_BUILD ?= $(if $(TILE_BUILD),$(abspath $(TILE_BUILD)),$(SHERMAN_DUC_ROOT)/build/flow/duc_tile)
-SHERMAN_DUC_TILE_DB ?= $(SHERMAN_DUC_TILE_BUILD)/5_place.odb
+SHERMAN_DUC_TILE_DB ?= $(or $(wildcard $(SHERMAN_DUC_TILE_BUILD)/6_final.odb),$(SHERMAN_DUC_TILE_BUILD)/5_place.odb)
 SHERMAN_DUC_TILE_GDS ?= $(SHERMAN_DUC_TILE_BUILD)/6_final.gds
 SHERMAN_DUC_ROUTED_VIEWS := $(addprefix $(SHERMAN_DUC_TILE_BUILD)/views/duc_tile,.lef _slow.lib _typical.lib _fast.lib)
 SHERMAN_DUC_VIEWS := $(SHERMAN_DUC_BUILD)/views
 ifeq ($(words $(wildcard $(SHERMAN_DUC_ROUTED_VIEWS))),4)
-SHERMAN_DUC_VIEWS_FROM := routed
+SHERMAN_DUC_VIEWS_FROM := the tile flow
 SHERMAN_DUC_TILE_VIEWS := $(SHERMAN_DUC_TILE_BUILD)/views
 else
-SHERMAN_DUC_VIEWS_FROM := placed
+SHERMAN_DUC_VIEWS_FROM := $(notdir $(SHERMAN_DUC_TILE_DB)) of the tile
 SHERMAN_DUC_TILE_VIEWS := $(SHERMAN_DUC_VIEWS)
 endif
 SHERMAN_DUC_TILE_LEF ?= $(SHERMAN_DUC_TILE_VIEWS)/duc_tile.lef
@@ -70,7 +70,7 @@ sherman_duc-always:
 
 sherman_duc-views: $(SHERMAN_DUC_TILE_LEF) $(SHERMAN_DUC_TILE_LIB_SLOW) $(SHERMAN_DUC_TILE_LIB_FAST) \
   $(SHERMAN_DUC_TILE_LIB_TYPICAL)
-	@echo "tile views from the $(SHERMAN_DUC_VIEWS_FROM) tile: $(SHERMAN_DUC_TILE_VIEWS)"
+	@echo "tile views from $(SHERMAN_DUC_VIEWS_FROM): $(SHERMAN_DUC_TILE_VIEWS)"
 sherman_duc-synth: $(SHERMAN_DUC_BUILD)/1_synth.odb
 sherman_duc-floorplan: $(SHERMAN_DUC_BUILD)/2_floorplan.odb
 sherman_duc-pins: $(SHERMAN_DUC_BUILD)/3_pins.odb
@@ -206,7 +206,7 @@ $(SHERMAN_DUC_BUILD)/reports/6_final.png: $(SHERMAN_DUC_BUILD)/6_final.odb $(SHE
 	$(call sherman_duc_image,$<,$@)
 
 # floorplan and scan targets, on the placed database of each level
-SHERMAN_DUC_CHECK_TILE_DB ?= $(SHERMAN_DUC_TILE_DB)
+SHERMAN_DUC_CHECK_TILE_DB ?= $(SHERMAN_DUC_TILE_BUILD)/5_place.odb
 SHERMAN_DUC_CHECK_TOP_DB ?= $(SHERMAN_DUC_BUILD)/5_place.odb
 sherman_duc-check:
 	tile=0; LEVEL=duc_tile DB=$(SHERMAN_DUC_CHECK_TILE_DB) $(SHERMAN_DUC_OPENROAD) \

@@ -85,9 +85,10 @@ foreach iterm $registers {
 note "trunk of [expr {[llength $trunk_nets] + 1}] buffers; [llength $registers] registers on the centre tap"
 global_connect
 
-# The trunk runs on M6 and M7 (the clock's layers above M5) at double width and spacing, which halves its
-# resistance, and no repair touches it.
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# The trunk runs on M6 and M7 (the clock's layers above M5) at double spacing, and no repair touches it.
+# The width stays at the minimum: M6 and M7 allow no width between 0.032 and 0.16 um, and wires of 0.064 um left
+# "Rect Only" markers at every tap net's vias, which detailed routing could not clear.
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

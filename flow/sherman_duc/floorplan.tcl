@@ -93,9 +93,11 @@ set north_y [row_y [expr {$south_y + $tile_h + $channel}]]
 set die_h [expr {$north_y + $tile_h + $strip}]
 set die_h [expr {(($die_h + $row_h - 1) / $row_h) * $row_h}]
 
-# the core stays two rows inside the die, so that the outer rails are inside and get their vias
+# The core stays two rows inside the die at the sides, so that the outer rails are inside and get their vias, and
+# four at the north and south edges, so that the outer rails' via stacks keep clear of the port pins there.
 set margin [expr {2 * $row_h}]
-set core [list $margin $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}]]
+set edge_margin [expr {4 * $row_h}]
+set core [list $margin $edge_margin [expr {$die_w - $margin}] [expr {$die_h - $edge_margin}]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 [microns $die_w] [microns $die_h]] \
   -core_area [lmap value $core {microns $value}]
 source $::env(SHERMAN_DUC_KIT)/openRoad/make_tracks.tcl

@@ -10,23 +10,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top cells: rails, and M9 straps over the die with the block's pins
 # M8 runs only over the tiles: over the rails it would cut the stacks of the other net
 # cut pitches keep stacked V6 and V8 arrays at the deck's spacing
+# A rail's stack to M9 is two cuts wide, not the strap's width: full-width stacks left M3 to M8 under every strap
+# so crowded that detailed routing ended with shorts to them in the top logic.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -snap_to_grid -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # tiles: M8 straps across each tile, via stacks down to its M5 straps and up to M9
+# Each rail's M8 straps repeat every 10.8 um from the tile's south end to its north end. The tile's 0.5% share of
+# the drop holds only when its M5 straps are fed that often; fed every 21.6 um they dropped 0.58% on VDD and 0.92%
+# on VSS.
 define_pdn_grid -name tiles -macro -cells duc_tile -voltage_domains CORE
-add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -snap_to_grid
+add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 0.4 -snap_to_grid
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
 # bump positions on the M9 straps, at most 50 um apart for each rail, for sign-off's drop analysis
+# A bump's 16 um pad lands on the strap along its length, so each bump feeds nine points 2 um apart.
 set spacing [ord::microns_to_dbu 50]
+set pad_steps [lmap step {-8 -6 -4 -2 0 2 4 6 8} {ord::microns_to_dbu $step}]
 set die [$block getDieArea]
 set sources [open $build/4_pdn_sources.toml w]
 puts $sources {[power]}
@@ -54,7 +61,9 @@ foreach net_name {VDD VSS} {
   foreach x $chosen {
     for {set row 0} {$row < $rows} {incr row} {
       set y [expr {$y0 + ($y1 - $y0) * (2 * $row + 1) / (2 * $rows)}]
-      lappend points "\[\"M9\", [microns $x], [microns $y]\]"
+      foreach step $pad_steps {
+        lappend points "\[\"M9\", [microns $x], [microns [expr {$y + $step}]]\]"
+      }
     }
   }
   puts $sources "sources.$net_name = \[[join $points {, }]\]"

@@ -7,7 +7,7 @@ if {![grt::have_routes]} {
   error "6_2_grt.odb holds no global routes"
 }
 
-detailed_route -output_drc $reports/6_3_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/6_3_route_drc.rpt -drc_report_iter_step 4 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {![design_is_routed -verbose]} {
   error "nets left unrouted"
