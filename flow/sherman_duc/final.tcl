@@ -3,10 +3,14 @@ read_corners
 read_db $build/6_3_route.odb
 set block [ord::get_db_block]
 set_wires
-set flavour [regsub {VT$} [lindex $::env(SHERMAN_DUC_VT) 0] {}]
-
 # fill every free site of the rows; fillers carry only the rails, so the routing stays clean
-filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+# The placer matches each gap's threshold flavour, so every flavour gets its own fillers.
+set fillers {}
+foreach vt $::env(SHERMAN_DUC_VT) {
+  set flavour [regsub {VT$} $vt {}]
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

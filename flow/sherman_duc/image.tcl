@@ -3,7 +3,7 @@ if {[catch {
   read_db $::env(IMAGE_DB)
   set block [ord::get_db_block]
   set image $::env(IMAGE)
-  set routed [grt::have_detailed_route]
+  set routed [grt::have_detailed_route $block]
 
   # tiles, top cells, blockages and pins; signal wires once routed, never the supply mesh
   gui::set_display_controls "*" visible false

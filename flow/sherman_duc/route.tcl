@@ -26,8 +26,6 @@ dict for {rect layers} $keepout {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set box [$wire getBBox]
-    if {!([$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax])} continue
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
