@@ -27,20 +27,17 @@ proc pin_layer {iterm} {
   return [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
 }
 
-# the points of a routed wire; a rectangle patch is given relative to the point before it
+# the corners of every shape of a routed wire, patches included
 proc wire_points {wire} {
   set points {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set x 0
-  set y 0
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_JUNCTION]} {
-      lassign [$decoder getPoint] x y
-      lappend points $x $y
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] x0 y0 x1 y1
-      lappend points [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      lappend points [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
   }
   return $points
