@@ -265,7 +265,12 @@ Tile outline
 The first estimate is 27,000 cells at about 0.14 um² each after scan, clock and repair buffers, or about 3,780 um²
 of cells. At 58% utilization that is 6,520 um², drawn as 64.368 by 102.06 um. The width is a multiple of 0.432 um
 (the M5 pitch and eight 54 nm sites), so that a mirrored tile's pins stay on the top's tracks, and the height is
-378 rows of 0.27 um, an even number. The final outline is set at RTL freeze from the placed cell area.
+378 rows of 0.27 um, an even number.
+
+The outline was set at RTL freeze from the placed cell area. The placed tile holds 4,047 um² of cells, which at 58%
+utilization asks for 6,978 um² of core. At the same width the core is 108.6 um tall, and with the core's margin of
+two rows the tile is 110.16 um, or 408 rows. The frozen tile is therefore 64.368 by 110.16 um, and the die that
+follows from it and the 8 um channels is 661.230 by 250.020 um (165,320 um²).
 
 Tile pins
 ~~~~~~~~~
@@ -287,6 +292,9 @@ buffer in the row channel. A balanced binary tree along the row channel reaches 
 tap drives the north and the south tile's centre pins over equal M7 wires. The top logic's ``clk`` registers hang on
 the centre tap, and their subtree is delayed to match a tile's internal insertion. ``hclk`` reaches only the top
 logic.
+
+The trunk and tap nets are routed at the minimum width with double spacing. M6 and M7 allow no width between
+0.032 um and 0.16 um, and wider trunk wires left markers that detailed routing could not clear.
 
 Tile-to-tile hold margin
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,8 +323,16 @@ Power
 The tile's grid has M1 and M2 rails and vertical M5 straps, which are its supply pins. The top has an M8 and M9
 mesh, fed at bump positions that sign-off reads as its power sources, with via stacks to the tiles' M5 straps and
 to the top's own rails. The 3% static drop is shared out as 0.5% inside a tile and 2.5% at the top, since the two
-drops add and a block's own drop is small. A tile draws about 12 mW, about 1.9 W/mm² over its area. Bumps stand at
-most 50 um apart on the M9 straps.
+drops add and a block's own drop is small. A tile was estimated at about 12 mW, about 1.9 W/mm² over its area,
+and draws 20.9 mW in the routed tile's workload. Bumps stand at most 50 um apart on the M9 straps, and each bump's
+16 um pad feeds its strap along its length.
+
+Over each tile the top runs M8 straps of 1.6 um across the tile, one rail every 10.72 um, with the first and last
+within 1 um of the ends of the tile's M5 straps. The tile's 0.5% share holds only when its M5 straps are fed that
+often. Fed every 21.6 um, they dropped 0.58% on VDD and 0.92% on VSS. Each via stack from M8 down to M5 has at most
+four rows of cuts, because M6 allows no more than 0.64 um of vertical width, and a stack as tall as the strap would
+leave larger M6 pads. Sign-off draws a tile's current from its M5 straps along the tile's centre line, so the M8
+straps carry it across the tile to the M9 straps. With 0.6 um straps the drop was 3.1%.
 
 Test
 ----

@@ -23,9 +23,13 @@ add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # Each rail's M8 straps repeat every 10.8 um from the tile's south end to its north end. The tile's 0.5% share of
 # the drop holds only when its M5 straps are fed that often; fed every 21.6 um they dropped 0.58% on VDD and 0.92%
 # on VSS.
+# Sign-off draws each tile's current from its straps along the tile's centre line, so the M8 straps carry it across
+# the tile to the M9 straps and stay 1.6 um wide; 0.6 um straps dropped 3.1%. Each stack down to M5 keeps four rows
+# of cuts, because a stack as tall as the strap leaves an M6 pad over the deck's 0.64 um limit on M6's vertical
+# width (M6.W.2). The first and last straps lie inside the ends of the tile's M5 straps, so that no stack is lost.
 define_pdn_grid -name tiles -macro -cells duc_tile -voltage_domains CORE
-add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 0.4 -snap_to_grid
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114
+add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 3.76 -pitch 10.72 -offset 1.5 -snap_to_grid
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
@@ -67,7 +71,7 @@ foreach net_name {VDD VSS} {
     }
   }
   puts $sources "sources.$net_name = \[[join $points {, }]\]"
-  note "$net_name: [llength $points] bumps on [llength $xs] M9 straps"
+  note "$net_name: [expr {[llength $points] / [llength $pad_steps]}] bumps of [llength $pad_steps] points on [llength $xs] M9 straps"
 }
 close $sources
 
