@@ -155,6 +155,13 @@ if {[catch {
   read_sdc $root/flow/sherman_duc/$mode.sdc
   set_propagated_clock [all_clocks]
 
+  # With scan_en held at 1, 16 of the 32 scan hops ended at no timed check in shift, and OpenSTA passes no clock
+  # edge through an ICG whose SE is held at 1. scan_en is left free here instead, so that shift is timed over every
+  # path, the functional ones included.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
   # slack over every path
   foreach {check side} {setup max hold min} {
     set worst [worst_slack -$side]
