@@ -39,7 +39,7 @@ bench run (``+test=NAME``), script or run record that covers the case.
      - A tile-to-tile hold margin of 60 ps is less than the 89 ps that uncertainty, OCV on two trees, port spread and flat timing need at the fast corner.
      - serious
      - At least 100 ps for every hop, derived in the specification, with the padding in the receiving tile.
-     - ``make measure-flat-timing``, which lists every hop; tile SDC input budgets
+     - ``make measure-flat-timing``, which lists every hop; tile SDC input budgets. Run r10: at least 152.6 ps on every hop at FF
    * - R6
      - A sync and a write in one chain word land the old value at the last tile and the new one at the first; a write just after the sync lands on near tiles only.
      - minor
@@ -54,7 +54,7 @@ bench run (``+test=NAME``), script or run record that covers the case.
      - A 1%/2% drop split is too tight at 1.9 W/mm² with point sources.
      - minor
      - 0.5% inside a tile and 2.5% at the top, with sources of pad size, bumps at most 50 um apart.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` at both levels. Runs r09 and r10: 0.15% in the tile, 2.31% at the top
    * - R9
      - The slot phase output sat in the ``bb_*`` input group and had no output budget.
      - minor

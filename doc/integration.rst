@@ -58,9 +58,11 @@ routing below M6. The chip may route over it on M6 and above only.
 Power
 -----
 
-The macro's grid ends in an M8 and M9 mesh, to be fed from bumps on the M9 straps at most 50 um apart. The static
-drop inside the macro is held to 3% of the supply with those bumps as its sources. The chip's own drop to the bumps
-comes on top.
+The macro's grid ends in an M8 and M9 mesh, to be fed from bumps on the M9 straps at most 50 um apart, each with a
+pad of about 16 um along its strap. The static drop inside the macro is held to 3% of the supply with those bumps
+as its sources, and was 2.31% at the top plus 0.15% inside a tile in the sign-off runs r10 and r09. The macro draws
+337.6 mW at TT in the sustained sixteen-channel workload, 20.85 mW of it in each tile. The chip's own drop to the
+bumps comes on top.
 
 Test
 ----

@@ -16,6 +16,8 @@ r06  duc_tile     placement  +122.8    0    --         --        --   4,047 (57.
 r06  sherman_duc  placement  +159.1    0    --         --        --   1,239 (top's own)  :doc:`r06_ci_place`
 r08  duc_tile     signoff    +20.7     0    +0.36      0         0    4,279 (61.1%)      :doc:`r08_tile_signoff`
 r07  sherman_duc  droute*    +173.1    0    +13.5      0         21   1,335 (top's own)  :doc:`r07_top_route`
+r09  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r09_tile_record`
+r10  sherman_duc  signoff    +92.1     0    +11.9      0         0    1,227 (top's own)  :doc:`r10_top_signoff`
 ===  ===========  =========  ========  ===  =========  ========  ===  =================  =====================
 
 r07 was stopped in detailed routing; its slack is that of global routing, and 21 is the router's own count.

@@ -7,32 +7,42 @@ bypassable inverse-sinc FIR. Sixteen copies of the hardened tile `duc_tile` sit 
 `sherman_duc`, which holds the AHB-Lite register interface, the configuration chains, and sync and reset
 distribution.
 
-![sherman_duc placed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r03_top_place.png)
+![sherman_duc routed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r10_top_final.png)
 
-**The design is not signed off.** The rebuilt tile's whole `signoff` run ends SIGNOFF OPEN, and its only open item
-is the missing `runs/signoff.csv` record (r08). The top has been placed; its first detailed routing was stopped at 21 violations, and it has
-no final database. The table gives what has been measured, with the run that gave each
-figure; runs are recorded in `runs/`.
+**The design is not yet declared signed off.** Both levels' whole `signoff` runs end SIGNOFF PASS, the tile in
+r09 and the top in r10, and the project's own scripts pass on those databases. They were built by the stage targets
+that `make signoff` calls, in one build folder, with the tile built from an empty folder. `make signoff` has not yet
+run as a single command from a clean checkout. The RTL is frozen, and the outline below is final. The table gives
+what has been measured, with the run that gave each figure. Runs are recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, top | 32 DAC samples per cycle | 32 | top bench `+test=workload`, r06 |
-| throughput, tile | 2 DAC samples per cycle | 2 | tile bench `+test=workload`, r04 |
-| extra latency | at most 22 cycles, equal on all channels | 18 on every channel | top bench `+test=workload`, r06 |
-| tile cells | about 27,000 | 26,927 after synthesis, 27,507 placed, 28,668 routed | r02, r06, r04 |
-| top's own cells | about 10,000 | 7,787 after synthesis, 8,510 placed (without taps) | r06 |
-| compute clock 1.0 GHz at SS, 5% OCV | setup slack ≥ 0 | tile +20.7 ps signed; top +159.1 ps placed (ideal clocks), +173.1 ps at global route | r04, r06, r07 |
-| hold at FF | hold slack ≥ 0 | tile +0.36 ps | r08 |
-| clock skew and insertion | 100 ps and 590 ps block-wide | tile alone 22.6 ps and 191 ps at SS; top registers 461 to 480 ps at SS with placed tile views; block-wide not measured on routed views | r04, r07 |
-| SLVT share | at most 35% of cells | 0% (tile LVT 31.7%, RVT 68.3%; 467,181 cells in the block) | `make measure-vt-share` on r04 and r03 |
-| tile utilization | 58% at RTL freeze | 57.7% placed, 61.1% routed, of 64.368 × 110.16 um | r02, r04 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.15% fed along its straps; top not run | r08 |
-| DRC, LVS | no error beyond a stock block's | tile 0 violations, LVS pass; top not run | r08 |
-| power | about 12 mW a tile | 20.7 mW a tile (TT, workload) | r04 |
-| straight channel crossings | zero exceptions | 772 DAC, scan and chain hops straight; 256 feedthrough hops bent, wiring fixed, not yet re-measured | r05 |
-| RTL coverage | 90% lines and branches | tile 100% and 100%, top 100% and 98.5% | `signoff --only coverage` |
-| tile-to-tile hold margin | at least 100 ps | 35.5 ps at FF with placed tile views | r07 |
-| die | | 661.230 × 250.020 um | r06 |
+| throughput, top | 32 DAC samples per cycle | 32 | top bench `+test=workload`, r10 |
+| throughput, tile | 2 DAC samples per cycle | 2 | tile bench `+test=workload`, r09 |
+| extra latency | at most 22 cycles, equal on all channels | 18 on every channel | top bench `+test=workload`, r10 |
+| tile cells | about 27,000 | 26,927 after synthesis, 27,507 placed, 28,629 routed | r09 |
+| top's own cells | about 10,000 | 7,803 after synthesis, 8,490 placed, 8,987 routed (without taps and fill) | r10 |
+| compute clock 1.0 GHz at SS, 5% OCV | setup slack ≥ 0 | tile +20.7 ps, top +92.1 ps, flat +36.8 ps | r09, r10 |
+| hold at FF | hold slack ≥ 0 | tile +0.36 ps, top +11.9 ps, flat +11.9 ps | r09, r10 |
+| tile-to-tile hold margin | at least 100 ps | 152.6 ps at FF, flat, worst of 1,036 hops | r10 |
+| clock skew and insertion | 100 ps and 590 ps block-wide | 60.9 ps and 450.3 ps at SS over 57,363 registers | r10 |
+| SLVT share | at most 35% of cells | 0% (LVT 31.5%, RVT 68.5% of 467,051 cells) | r10 |
+| tile utilization | 58% at RTL freeze | 57.7% placed, 61.1% routed, of 64.368 × 110.16 um | r06, r09 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.15%, top 2.31% (VDD), 1.62% (VSS) | r09, r10 |
+| DRC, LVS | no error beyond a stock block's | tile 0 and pass, top 0 (349 of 1,742 windows) and pass | r09, r10 |
+| power | about 12 mW a tile | 20.85 mW a tile, 337.6 mW for the block (TT, workload) | r09, r10 |
+| straight channel crossings | zero exceptions | 1,036 hops, 0 exceptions | r10 |
+| scan | every chain shifts | 4 tile chains and all 34 block chains | r10 |
+| four-state reset | no control output unknown after reset | 20 items pass on both synthesized netlists | r10 |
+| RTL coverage | 90% lines and branches | tile 100% and 100%, top 100% and 98.5% | r09, r10 |
+| die | | 661.230 × 250.020 um (165,320 um²) | r10 |
+
+## RTL freeze
+
+The RTL was frozen with the runs r09 and r10. No report of those runs called for an RTL change: both levels meet
+setup and hold at every corner in both modes, and flat timing across the hierarchy agrees. The tile outline is
+64.368 × 110.16 um, set from 58% utilization of the placed cell area, and the die that follows is
+661.230 × 250.020 um. The specification derives both.
 
 ## Layout of the repository
 
