@@ -92,3 +92,18 @@ tile-to-tile hop at FF (``make measure-flat-timing``).
 Not run or not judged: DRC read 349 of the die's 1,742 windows, as the command chose them, and left 329,399
 markers in 18 rules that stock blocks break too. There are no antenna rules in the kit. The picture in
 ``images/r10_top_final.png`` shows the final database at full die.
+
+make signoff
+------------
+
+``make signoff`` then ran in the same build folder. Every stage was up to date by the content of its inputs, so it
+built nothing and went straight to the two whole sign-off runs and the scripts::
+
+    SIGNOFF PASS duc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sherman_duc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed 17 of 17 items at the top against the figures of the run above. ``make xcheck`` passed 20 items,
+``make scan-check`` 42, and ``make measure`` passed the crossing (11), threshold-share (9), clock-tree (15) and
+flat-timing (28) items. Flat timing in shift, now with ``scan_en`` free, gave +572.5 ps of setup at SS and +11.9 ps
+of hold at FF, and timed all 32 scan hops, the worst at 166.8 ps of hold at FF. A ``make signoff`` from a clean
+checkout, which rebuilds both levels first, was not run.

@@ -9,11 +9,11 @@ distribution.
 
 ![sherman_duc routed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r10_top_final.png)
 
-**The design is not yet declared signed off.** Both levels' whole `signoff` runs end SIGNOFF PASS, the tile in
-r09 and the top in r10, and the project's own scripts pass on those databases. They were built by the stage targets
-that `make signoff` calls, in one build folder, with the tile built from an empty folder. `make signoff` has not yet
-run as a single command from a clean checkout. The RTL is frozen, and the outline below is final. The table gives
-what has been measured, with the run that gave each figure. Runs are recorded in `runs/`.
+**The design is not yet declared signed off.** `make signoff` ended with SIGNOFF PASS at both levels and with every
+one of the project's scripts passing (r10). It ran in a build folder whose stages were already built by the same
+targets, the tile from an empty folder (r09) and the top from synthesis (r10), so it rebuilt nothing. The run from
+a clean checkout that sign-off calls for has not been made. The RTL is frozen, and the outline below is final. The
+table gives what has been measured, with the run that gave each figure. Runs are recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
