@@ -21,3 +21,6 @@ r10  sherman_duc  signoff    +92.1     0    +11.9      0         0    1,227 (top
 ===  ===========  =========  ========  ===  =========  ========  ===  =================  =====================
 
 r07 was stopped in detailed routing; its slack is that of global routing, and 21 is the router's own count.
+
+The RTL was frozen with r09 and r10. It last changed in commit ``c83711b``, and no report of those runs called for a
+change. The tile outline is 64.368 × 110.16 um and the die 661.230 × 250.020 um (165,320 um²).
