@@ -52,7 +52,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-place ci-tile clean-tile
-.PHONY: tile-cts tile-groute tile-droute tile-eco tile-final tile-views
+.PHONY: tile-cts tile-groute tile-droute tile-eco tile-final tile-views tile-paths
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-pins: $(TILE_BUILD)/3_pins.odb
@@ -64,6 +64,7 @@ tile-droute: $(TILE_BUILD)/8_droute.odb
 tile-eco: $(TILE_BUILD)/8_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 tile-views: $(addprefix $(TILE_BUILD)/views/,duc_tile.lef duc_tile_slow.lib duc_tile_typical.lib duc_tile_fast.lib)
+tile-paths: $(TILE_BUILD)/reports/9_final_groups.rpt
 
 ci-tile: tile-place
 	cat $(TILE_BUILD)/reports/5_place.rpt $(TILE_BUILD)/reports/5_scan.rpt
@@ -138,6 +139,10 @@ $(TILE_BUILD)/9_final.hash: $(TILE_BUILD)/8_eco.odb FORCE
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/9_final.hash
 	$(call run,9_final,$(openroad) $(TILE_FLOW)/final.tcl,$(TILE_BUILD))
 
+# worst path of each group in func, for the run records
+$(TILE_BUILD)/reports/9_final_groups.rpt: $(TILE_BUILD)/6_final.odb $(TILE_FLOW)/paths.tcl
+	$(call run,9_final_groups,$(openroad) $(TILE_FLOW)/paths.tcl,$(TILE_BUILD))
+
 # layout stream: the kit's cells merged under the routed DEF
 $(TILE_BUILD)/10_gds.hash: $(TILE_BUILD)/6_final.def FORCE
 	@$(call stamp,$< $(TILE_FLOW)/gds.py,$(ASAP7_USE_VT))
@@ -180,15 +185,16 @@ early-tile: tile-place
 early-top: sherman_duc-place sherman_duc-views
 	signoff run signoff/sherman_duc.toml --early $(BUILD)/sherman_duc/5_place.odb -D tile_views=$(SHERMAN_DUC_TILE_VIEWS)
 
-ci: model-check function-tile function-top ci-tile sherman_duc-place sherman_duc-check early-tile early-top
+ci: model-check function-tile function-top ci-tile sherman_duc-place sherman_duc-check check-sources early-tile early-top
 
 # every level to GDS, then sign-off and the project's own netlist and layout checks; hours, so outside CI
 .PHONY: signoff
 # The top is made by a second make, so that it reads the views of the tile just routed.
 signoff:
-	$(MAKE) tile-final tile-views
+	$(MAKE) tile-final tile-views tile-paths
 	$(MAKE) sherman_duc-final sherman_duc-gds
 	status=0; \
+	$(MAKE) check-sources || status=1; \
 	signoff run signoff/duc_tile.toml || status=1; \
 	signoff run signoff/sherman_duc.toml || status=1; \
 	$(MAKE) xcheck scan-check || status=1; \

@@ -20,3 +20,20 @@ scan-check:
 # expected to fail: the middle flop of tile chain 1 has its SI left open
 scan-check-broken:
 	tests/scan/run.sh --level tile --break SI 1 --build $(CHECKS_BUILD)/scan_broken $(scan_databases)
+
+# feed points in the sign-off configurations against the power grid's own output
+SOURCES_TOP := $(SHERMAN_DUC_BUILD)/4_pdn_sources.toml
+SOURCES_TILE := $(SHERMAN_DUC_BUILD)/4_pdn_tile_sources.toml
+
+.PHONY: check-sources check-sources-edited
+check-sources: $(SOURCES_TOP) $(SOURCES_TILE)
+	status=0; \
+	python3 flow/check/sources.py $(SOURCES_TOP) signoff/sherman_duc.toml || status=1; \
+	python3 flow/check/sources.py $(SOURCES_TILE) signoff/duc_tile.toml || status=1; \
+	exit $$status
+
+# expected to fail: the copy's first feed point moved by 0.1 nm
+check-sources-edited: $(SOURCES_TOP)
+	mkdir -p $(CHECKS_BUILD)
+	sed -E '0,/"M9", ([0-9.]+), ([0-9.]+)\]/s//"M9", \1, \21]/' signoff/sherman_duc.toml > $(CHECKS_BUILD)/sources_edited.toml
+	python3 flow/check/sources.py $(SOURCES_TOP) $(CHECKS_BUILD)/sources_edited.toml

@@ -153,6 +153,12 @@ $(SHERMAN_DUC_STAMPS)/4_pdn: $(SHERMAN_DUC_BUILD)/3_pins.odb sherman_duc-always
 $(SHERMAN_DUC_BUILD)/4_pdn.odb $(SHERMAN_DUC_BUILD)/4_pdn_sources.toml: $(SHERMAN_DUC_STAMPS)/4_pdn
 	$(call sherman_duc_run,pdn,4_pdn)
 
+# each tile's feed points, where the grid's stacks land on its straps, for the tile's own drop analysis
+$(SHERMAN_DUC_STAMPS)/4_pdn_tile_sources: $(SHERMAN_DUC_BUILD)/4_pdn.odb sherman_duc-always
+	$(call sherman_duc_stamp,$< $(call sherman_duc_stage_inputs,tile_sources),$(sherman_duc_settings))
+$(SHERMAN_DUC_BUILD)/4_pdn_tile_sources.toml: $(SHERMAN_DUC_STAMPS)/4_pdn_tile_sources
+	$(call sherman_duc_run,tile_sources,4_pdn_tile_sources)
+
 $(SHERMAN_DUC_STAMPS)/5_place: $(SHERMAN_DUC_BUILD)/4_pdn.odb $(SHERMAN_DUC_TILE_LIB_SLOW) $(SHERMAN_DUC_TILE_LIB_FAST) sherman_duc-always
 	$(call sherman_duc_stamp,$< $(call sherman_duc_timed_inputs,place),$(sherman_duc_settings))
 $(SHERMAN_DUC_BUILD)/5_place.odb: $(SHERMAN_DUC_STAMPS)/5_place
@@ -218,4 +224,5 @@ sherman_duc-check:
 sherman_duc-clean:
 	rm -rf $(SHERMAN_DUC_BUILD)/orfs $(SHERMAN_DUC_STAMPS) $(SHERMAN_DUC_LOGS) $(SHERMAN_DUC_BUILD)/reports \
 	  $(SHERMAN_DUC_BUILD)/*.odb $(SHERMAN_DUC_BUILD)/*.def $(SHERMAN_DUC_BUILD)/*.gds $(SHERMAN_DUC_BUILD)/*.spef \
-	  $(SHERMAN_DUC_BUILD)/1_2_yosys.v $(SHERMAN_DUC_BUILD)/4_pdn_sources.toml
+	  $(SHERMAN_DUC_BUILD)/1_2_yosys.v $(SHERMAN_DUC_BUILD)/4_pdn_sources.toml \
+	  $(SHERMAN_DUC_BUILD)/4_pdn_tile_sources.toml
