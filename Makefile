@@ -164,6 +164,7 @@ $(TILE_VIEWS)/duc_tile_%.lib: $(TILE_BUILD)/views.hash
 -include flow/sherman_duc.mk
 include flow/checks.mk
 include flow/measure.mk
+include flow/handoff.mk
 
 # checks run on every landing
 
@@ -195,8 +196,10 @@ signoff:
 	$(MAKE) sherman_duc-final sherman_duc-gds
 	status=0; \
 	$(MAKE) check-sources || status=1; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/duc_tile.toml || status=1; \
 	signoff run signoff/sherman_duc.toml || status=1; \
+	$(MAKE) -k check-tile-model check-block-model || status=1; \
 	$(MAKE) xcheck scan-check || status=1; \
 	$(MAKE) -k measure || status=1; \
 	exit $$status

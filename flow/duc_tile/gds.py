@@ -20,7 +20,8 @@ lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in tags]
 missing = [lef for lef in lefs if not os.path.isfile(lef)]
 if missing:
-    sys.exit(f"missing LEF: {missing}")
+    print(f"missing LEF: {missing}")
+    sys.exit(1)
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -51,7 +52,8 @@ for cell in stream.each_cell():
 vias = sum(1 for cell in stream.each_cell() if cell.name.startswith("VIA_"))
 print(f"cells {stream.cells()}, via cells {vias}")
 if errors or not vias:
-    sys.exit(f"{errors} faulty cells, {vias} via cells")
+    print(f"{errors} faulty cells, {vias} via cells")
+    sys.exit(1)
 
 stream.write(gds_file)  # noqa: F821
 print(f"wrote {gds_file}")  # noqa: F821

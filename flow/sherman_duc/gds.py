@@ -35,7 +35,8 @@ for file in cell_gds:
 tile = pya.Layout()
 tile.read(tile_gds)  # noqa: F821
 if abs(tile.dbu - layout.dbu) > 1e-12:
-    sys.exit(f"{tile_gds}: database unit {tile.dbu}, the top's {layout.dbu}")  # noqa: F821
+    print(f"{tile_gds}: database unit {tile.dbu}, the top's {layout.dbu}")  # noqa: F821
+    sys.exit(1)
 kit_cells = set()
 for file in cell_gds:
     library = pya.Layout()
@@ -64,7 +65,8 @@ for cell in tile.each_cell_bottom_up():
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
 orphans = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0]
 if empty:
-    sys.exit(f"cells without layout: {' '.join(sorted(empty)[:10])}")
+    print(f"cells without layout: {' '.join(sorted(empty)[:10])}")
+    sys.exit(1)
 
 # only the top cell's tree goes out
 stream = pya.Layout()
