@@ -14,7 +14,7 @@ MEASURE_TILE_RUN ?=
 MEASURE_TOP_RUN ?=
 measure_runs = $(if $(MEASURE_TILE_RUN),TILE_RUN=$(MEASURE_TILE_RUN)) $(if $(MEASURE_TOP_RUN),TOP_RUN=$(MEASURE_TOP_RUN))
 
-.PHONY: measure measure-crossings measure-vt-share measure-clock-tree measure-flat-timing
+.PHONY: measure measure-crossings measure-crossings-moved measure-vt-share measure-clock-tree measure-flat-timing
 .PHONY: measure-netlists measure-clock-tree-netlists measure-flat-timing-netlists
 
 measure: measure-crossings measure-vt-share measure-clock-tree measure-flat-timing
@@ -23,6 +23,13 @@ measure-crossings:
 	@mkdir -p $(MEASURE_BUILD)
 	set -o pipefail; DB=$(MEASURE_TOP_DB) EXCEPTIONS=$(MEASURE_BUILD)/crossings_exceptions.txt \
 	  $(MEASURE_OPENROAD) $(MEASURE_CHECK)/crossings.tcl 2>&1 | tee $(MEASURE_BUILD)/crossings.log
+
+# expected to fail: a copy of the top with one south tile moved three M5 tracks east
+measure-crossings-moved:
+	@mkdir -p $(MEASURE_BUILD)/moved
+	DB=$(MEASURE_TOP_DB) OUTPUT=$(MEASURE_BUILD)/moved/top.odb $(MEASURE_OPENROAD) $(MEASURE_CHECK)/move_tile.tcl
+	set -o pipefail; DB=$(MEASURE_BUILD)/moved/top.odb EXCEPTIONS=$(MEASURE_BUILD)/moved/crossings_exceptions.txt \
+	  $(MEASURE_OPENROAD) $(MEASURE_CHECK)/crossings.tcl 2>&1 | tee $(MEASURE_BUILD)/moved/crossings.log
 
 measure-vt-share:
 	@mkdir -p $(MEASURE_BUILD)
