@@ -334,6 +334,13 @@ four rows of cuts, because M6 allows no more than 0.64 um of vertical width, and
 leave larger M6 pads. Sign-off draws a tile's current from its M5 straps along the tile's centre line, so the M8
 straps carry it across the tile to the M9 straps. With 0.6 um straps the drop was 3.1%.
 
+The tile's own drop is judged with the top's feed points. Its sign-off feeds the M5 straps only at the centres of
+the stacks that the top's grid lands on them, 120 on VDD and 132 on VSS, which are the same in every tile, mirrored
+or not. They are written from the top's power grid database by ``flow/sherman_duc/tile_sources.tcl``. The drop
+between two stacks then stays inside the tile's share, at 0.26% on VDD and 0.31% on VSS, against 0.15% with the
+straps fed along their whole length. With the top's own drop the rails reach 2.57% (VDD) and 1.93% (VSS) of the
+supply, within the 3%.
+
 Test
 ----
 

@@ -18,9 +18,19 @@ r08  duc_tile     signoff    +20.7     0    +0.36      0         0    4,279 (61.
 r07  sherman_duc  droute*    +173.1    0    +13.5      0         21   1,335 (top's own)  :doc:`r07_top_route`
 r09  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r09_tile_record`
 r10  sherman_duc  signoff    +92.1     0    +11.9      0         0    1,227 (top's own)  :doc:`r10_top_signoff`
+r11  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r11_clean_signoff`
+r11  sherman_duc  signoff    +75.6     0    +12.2      0         0    1,227 (top's own)  :doc:`r11_clean_signoff`
+r12  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r12_clean_signoff`
+r12  sherman_duc  signoff    +75.6     0    +12.2      0         0    1,227 (top's own)  :doc:`r12_clean_signoff`
 ===  ===========  =========  ========  ===  =========  ========  ===  =================  =====================
 
 r07 was stopped in detailed routing; its slack is that of global routing, and 21 is the router's own count.
 
 The RTL was frozen with r09 and r10. It last changed in commit ``c83711b``, and no report of those runs called for a
 change. The tile outline is 64.368 × 110.16 um and the die 661.230 × 250.020 um (165,320 um²).
+
+r11 was the first ``make signoff`` from a clean checkout (commit ``b738b98``), SIGNOFF PASS at both levels with
+every script passing; its build folder was lost before the release runs. r12 is the sign-off run: ``make signoff``
+from a clean checkout of commit ``98bfa66``, which repeated r11's figures, SIGNOFF PASS at both levels with every
+script passing, and ``signoff run --release`` passing at both levels on its databases. Release 1.0 is the commit
+tagged ``v1.0``, which adds to ``98bfa66`` only the README, documents and run records.

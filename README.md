@@ -7,42 +7,83 @@ bypassable inverse-sinc FIR. Sixteen copies of the hardened tile `duc_tile` sit 
 `sherman_duc`, which holds the AHB-Lite register interface, the configuration chains, and sync and reset
 distribution.
 
-![sherman_duc routed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r10_top_final.png)
+![sherman_duc routed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r11_top_final.png)
 
-**The design is not yet declared signed off.** `make signoff` ended with SIGNOFF PASS at both levels and with every
-one of the project's scripts passing (r10). It ran in a build folder whose stages were already built by the same
-targets, the tile from an empty folder (r09) and the top from synthesis (r10), so it rebuilt nothing. The run from
-a clean checkout that sign-off calls for has not been made. The RTL is frozen, and the outline below is final. The
-table gives what has been measured, with the run that gave each figure. Runs are recorded in `runs/`.
+**The design is signed off.** `make signoff`, run once as one command from a clean checkout of commit `98bfa66`
+into an empty build folder (run r12, 5 h 12 min), rebuilt both levels to GDS, built the hand-off views, gave SIGNOFF
+PASS at both levels, and every one of the project's scripts passed. `signoff run --release` passed at both levels
+on r12's databases. Release 1.0 is tagged `v1.0`; it adds only documents and run records to `98bfa66`. Every figure
+below is from r12, which repeated every figure of the first clean run, r11; the picture is of r11's layout. Runs
+are recorded in `runs/`.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput, top | 32 DAC samples per cycle | 32 | top bench `+test=workload`, r10 |
-| throughput, tile | 2 DAC samples per cycle | 2 | tile bench `+test=workload`, r09 |
-| extra latency | at most 22 cycles, equal on all channels | 18 on every channel | top bench `+test=workload`, r10 |
-| tile cells | about 27,000 | 26,927 after synthesis, 27,507 placed, 28,629 routed | r09 |
-| top's own cells | about 10,000 | 7,803 after synthesis, 8,490 placed, 8,987 routed (without taps and fill) | r10 |
-| compute clock 1.0 GHz at SS, 5% OCV | setup slack ≥ 0 | tile +20.7 ps, top +92.1 ps, flat +36.8 ps | r09, r10 |
-| hold at FF | hold slack ≥ 0 | tile +0.36 ps, top +11.9 ps, flat +11.9 ps | r09, r10 |
-| tile-to-tile hold margin | at least 100 ps | 152.6 ps at FF, flat, worst of 1,036 hops | r10 |
-| clock skew and insertion | 100 ps and 590 ps block-wide | 60.9 ps and 450.3 ps at SS over 57,363 registers | r10 |
-| SLVT share | at most 35% of cells | 0% (LVT 31.5%, RVT 68.5% of 467,051 cells) | r10 |
-| tile utilization | 58% at RTL freeze | 57.7% placed, 61.1% routed, of 64.368 × 110.16 um | r06, r09 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.15%, top 2.31% (VDD), 1.62% (VSS) | r09, r10 |
-| DRC, LVS | no error beyond a stock block's | tile 0 and pass, top 0 (349 of 1,742 windows) and pass | r09, r10 |
-| power | none set (the plan's estimate of about 12 mW a tile sized the IR budget) | 20.85 mW a tile, 337.6 mW for the block (TT, workload); the top's drop was judged at this measured power | r09, r10 |
-| straight channel crossings | zero exceptions | 1,036 hops, 0 exceptions | r10 |
-| scan | every chain shifts | 4 tile chains and all 34 block chains | r10 |
-| four-state reset | no control output unknown after reset | 20 items pass on both synthesized netlists | r10 |
-| RTL coverage | 90% lines and branches | tile 100% and 100%, top 100% and 98.5% | r09, r10 |
-| die | | 661.230 × 250.020 um (165,320 um²) | r10 |
+| target | specification | measured (r12) |
+|---|---|---|
+| throughput, top | 32 DAC samples per cycle | 32 (top bench, sustained workload) |
+| throughput, tile | 2 DAC samples per cycle | 2 (tile bench, sustained workload) |
+| extra latency | at most 22 cycles, equal on all channels | 18 on every channel |
+| tile cells | about 27,000 | 26,927 after synthesis, 27,507 placed, 28,629 routed |
+| top's own cells | about 10,000 | 7,787 after synthesis, 9,025 routed (without taps and fill) |
+| compute clock 1.0 GHz at SS, 5% OCV | setup slack ≥ 0 | tile +20.7 ps, top +75.6 ps, flat +36.9 ps |
+| hold at FF | hold slack ≥ 0 | tile +0.36 ps, top +12.2 ps, flat +12.2 ps |
+| scan shift at 100 MHz | setup and hold slack ≥ 0 | tile +9,020.7 and +0.36 ps, top +592.7 and +12.2 ps |
+| tile-to-tile hold margin | at least 100 ps | 152.6 ps at FF, flat, worst of 1,036 hops |
+| clock skew and insertion | 100 ps and 590 ps block-wide | 40.2 ps and 448.2 ps at SS over 57,363 registers |
+| SLVT share | at most 35% of cells | 0% (LVT 31.5%, RVT 68.5% of 467,089 cells) |
+| tile utilization | 58% at RTL freeze | 57.7% placed, 61.1% routed, of 64.368 × 110.16 um |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.26% (VDD) and 0.31% (VSS) fed at the top's stacks, top 2.31% and 1.62% |
+| DRC, LVS | no error beyond a stock block's | 0 at both levels, LVS pass at both levels |
+| power | none set (the plan's estimate of about 12 mW a tile sized the IR budget) | 20.85 mW a tile, 337.5 mW for the block (TT, workload); both drops were judged at this power |
+| straight channel crossings | zero exceptions | 1,036 hops, 0 exceptions |
+| scan | every chain shifts | 4 tile chains and all 34 block chains |
+| four-state reset | no control output unknown after reset | 20 items pass on both synthesized netlists |
+| RTL coverage | 90% lines and branches | tile 100% and 100%, top 100% and 98.5% |
+| outline | frozen at RTL freeze | tile 64.368 × 110.16 um (7,091 um²), die 661.230 × 250.020 um (165,321 um²) |
+
+The block-wide clock figures and the flat slacks come from the project's scripts, which time both netlists with
+each tile's parasitics. The tile and top figures come from each level's own sign-off run, in which the top reads
+the tiles by their Liberty views.
+
+## Hand-off views
+
+`make handoff` builds the views of both levels from the final databases into `build/handoff/duc_tile/` and
+`build/handoff/sherman_duc/`. `make signoff` builds them too.
+
+| view | files |
+|---|---|
+| layout | `NAME.gds` (the block's holds the tiles' layout) |
+| abstract | `NAME.lef`: pins, supply pins (M5 in the tile, M9 at the top), every occupied layer obstructed |
+| timing | `NAME_ss.lib`, `NAME_tt.lib`, `NAME_ff.lib`: clock propagated, scan arcs included |
+| netlist | `NAME.v`; the block's holds sixteen instances of `duc_tile` |
+| parasitics | `NAME.spef`, the final extraction |
+| constraints | `NAME_func.sdc`, `NAME_shift.sdc`, each mode as signed off |
+| pin map | `NAME_pins.csv`: name, direction, clock domain or mode, layer, centre, edge and budget of every pin |
+
+The LEF, Liberty and pin map of both levels are also committed under `views/`, and each whole sign-off run holds
+them equal to the ones just built. The integration notes (doc/integration.rst) give the outline, clocking, resets,
+budgets, scan, supply and layers as the chip sees them.
+
+The block's timing model was timed alone against the block's own sign-off (`make check-block-model`). Outputs agree
+within 10.1 ps in every port group. Inputs are up to 47 ps optimistic (AHB-Lite setup at SS), because a Liberty setup
+or hold arc carries no on-chip variation. The tile's views have the same property, up to 34 ps on its inputs, which
+is why the tile-to-tile hops are judged by flat timing.
+
+## Not run or not judged
+
+- DRC reads the windows that `signoff` draws, 36 of 84 in the tile and 349 of 1,742 at the top in each run. On
+  r12's layouts, three draws covered 70 of the tile's 84 windows, and the top's default draw 349 of its 1,742 (a
+  fifth, weighted to dense wiring). Markers in rules that stock ASAP7 blocks also break are not judged.
+- ASAP7 has no antenna rules and no LVS deck. LVS traces the layout's metal and vias to every cell pin and extracts
+  no device. The flow's own `make lvs` was not used.
+- IR drop is static, from ideal sources, with activity from a simulation without cell delays. No dynamic drop,
+  electromigration or crosstalk analysis was run.
+- The synchronizers were checked for structure and in simulation. No MTBF figure was computed.
+- The scan chains were shifted in simulation. No test patterns or fault coverage were produced.
 
 ## RTL freeze
 
-The RTL was frozen with the runs r09 and r10. No report of those runs called for an RTL change: both levels meet
-setup and hold at every corner in both modes, and flat timing across the hierarchy agrees. The tile outline is
-64.368 × 110.16 um, set from 58% utilization of the placed cell area, and the die that follows is
-661.230 × 250.020 um. The specification derives both.
+The RTL was frozen with r09 and r10 and last changed in commit `c83711b`. The tile outline is 64.368 × 110.16 um,
+set from 58% utilization of the placed cell area, and the die that follows is 661.230 × 250.020 um. The
+specification derives both, and the sign-off limits hold them as goals.
 
 ## Layout of the repository
 
@@ -54,13 +95,17 @@ setup and hold at every corner in both modes, and flat timing across the hierarc
 | `tb/` | self-checking benches of the tile and the top |
 | `flow/` | constraints by mode, ORFS synthesis settings, and the project's own openroad stages |
 | `signoff/` | sign-off configurations; the `.limits.toml` files are the specification's |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and `signoff.csv`, the recorded sign-off figures |
+| `views/` | committed hand-off views: LEF, Liberty and pin map of both levels, generated by `make handoff` |
+| `tests/` | vectors from the model, the scan and four-state checks, and the planted faults of the sign-off runs |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, with Yosys (read_slang built in),
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog,
-KLayout and Python 3 with NumPy.
+KLayout and Python 3 with NumPy. Thread counts are pinned (four, six for the tile's detailed routing and eight for
+the top's), because the flow repeats exactly only at fixed counts. The checkout's folder does not matter: two clones
+in folders of different names synthesized the top to the same database, byte for byte.
 
 ## Test
 
@@ -72,8 +117,12 @@ This runs the model's self-checks, `signoff run --only lock,design,bench,coverag
 and the top through placement with their constraint and floorplan checks, and `signoff run --early` on both placed
 databases. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make tile-final` and `make sherman_duc-final` build each level to its routed database and GDS,
-`make xcheck` runs the four-state reset check and `make scan-check` shifts every scan chain of the netlists, and
-`make measure` runs the straight-crossing, threshold-share, clock-tree and flat-timing scripts. `make signoff`
-builds every level from a clean checkout to GDS and runs `signoff` at both levels and all of these scripts; it takes
-hours and runs outside CI.
+Other targets: `make tile-final` and `make sherman_duc-final` build each level to its routed database and GDS, `make
+xcheck` runs the four-state reset check and `make scan-check` shifts every scan chain of the netlists, and `make
+measure` runs the straight-crossing, threshold-share, clock-tree and flat-timing scripts, and `make handoff` builds
+the hand-off views. `make signoff` builds every level from a clean checkout to GDS, checks the feed points of both
+sign-off configurations against the power grid (`make check-sources`), builds the hand-off views, runs `signoff` at
+both levels, checks both timing models against their sign-off, and runs all of these scripts. It took 5 h 12 min on
+15 cores (r12; r11 took 2 h 16 min on a faster machine) and runs outside CI. Each check that the project writes has
+a target or a sign-off fault on which it is seen to fail: `make xcheck-short-reset`, `make scan-check-broken`, `make
+measure-crossings-moved`, `make check-sources-edited` and `make check-block-model-cut-arc`.
