@@ -155,16 +155,18 @@ level           draw                  windows       DRC     stock markers, not j
 duc_tile        default (r12)         36 of 84      pass    47,211 in 13 rules               36
 duc_tile        seed 1                36            pass    44,285 in 13 rules               58
 duc_tile        seed 2                36            pass    46,142 in 12 rules               70
-sherman_duc     default (r12)         349 of 1,742  pass    330,948 in 17 rules              349
+sherman_duc     default (r12)         349 of 1,742  pass    330,948 in 17 rules              at least 341
+sherman_duc     seed 1                349           pass    333,062 in 17 rules              at least 576
 ==============  ====================  ============  ======  ===============================  ==============
 
-No rule that the command judges had a marker in any draw. Seeds 3 and 4 of the tile had run on r09's database, whose
-views equal r12's, and passed, which brought the tile's union to 79 of 84 windows; their folders were lost with that
-machine. Four top seeds had run on r10's layout, which r11 and r12 replaced, and passed; their windows and marker
-counts were lost before they were written down. No further draw ran at the top on r12's layout. On this machine the
-default draw of the top's sign-off run took 53 minutes, from cutting the windows to the last marker file, beside the
-release run's own draw, and the release runs and the project's scripts had the cores after it. The top's DRC on its
-signed-off layout has therefore read 349 of its 1,742 windows, a fifth, chosen with a preference for dense wiring.
+No rule that the command judges had a marker in any draw. At the top, telling windows apart by the position of their
+shapes put 8 of the default draw's 349 windows and 10 of seed 1's on the place of another, so the top's union is a
+lower bound. Seeds 3 and 4 of the tile had run on r09's database, whose views equal r12's, and passed, which brought
+the tile's union to 79 of 84 windows; their folders were lost with that machine. Four top seeds had run on r10's
+layout, which r11 and r12 replaced, and passed; their windows and marker counts were lost before they were written
+down. On r12's layout only seed 1 ran at the top, with ten cores, in 53 minutes, after the release runs had ended.
+The top's DRC on its signed-off layout has therefore read at least 576 of its 1,742 windows, a third, drawn with a
+preference for dense wiring; seeds 2 to 4 were not run.
 
 Worst paths of the tile
 -----------------------
