@@ -384,8 +384,9 @@ Not checked
 Sign-off passed at both levels in r12, and ``signoff run --release`` passed at both levels on r12's databases. The
 following were not run or not judged:
 
-* DRC ran on windows of 10 um that the sign-off command samples. On r12's layouts, three draws covered 70 of the
-  tile's 84 windows, and two draws at least 576 of the top's 1,742. Markers in rules that stock ASAP7 blocks break
+* DRC ran on windows of 10 um that the sign-off command samples. On r12's layouts, five draws covered 79 of the
+  tile's 84 windows and at least 1,022 of the top's 1,742, and every draw passed. The windows never drawn, most of
+  the keep-out and the die's side margins among them, were not read. Markers in rules that stock ASAP7 blocks break
   too (47,211 in 13 rules in the tile and 330,948 in 17 rules at the top, r12) were not judged.
 * ASAP7 has no antenna rules, and no antenna check was made.
 * ASAP7 has no LVS deck. Sign-off traced the layout's metal and vias to the cells' pins and extracted no device.

@@ -146,8 +146,10 @@ DRC windows
 -----------
 
 ``drc`` reads a sample of 10 um windows, which the command draws with a preference for those that hold more signal
-wire. Further draws were run with ``--seed``, each in its own output folder, on r12's layout. A window was told
-apart by the position of its shapes (M5 for x and M2 for y, else all layers).
+wire. Further draws were run with ``--seed``, each with its own ``--out``, on r12's layout (the same GDS, by its
+SHA-256 in each draw's report.json, as the sign-off run read). ``flow/check/drc_windows.py`` placed each draw's
+windows on the die's grid by the position of their shapes (M5 for x and M2 for y, else all layers) and counted the
+union.
 
 ==============  ====================  ============  ======  ===============================  ==============
 level           draw                  windows       DRC     stock markers, not judged        windows so far
@@ -155,18 +157,57 @@ level           draw                  windows       DRC     stock markers, not j
 duc_tile        default (r12)         36 of 84      pass    47,211 in 13 rules               36
 duc_tile        seed 1                36            pass    44,285 in 13 rules               58
 duc_tile        seed 2                36            pass    46,142 in 12 rules               70
+duc_tile        seed 3                36            pass    45,836 in 13 rules               75
+duc_tile        seed 4                36            pass    44,140 in 13 rules               79
 sherman_duc     default (r12)         349 of 1,742  pass    330,948 in 17 rules              at least 341
 sherman_duc     seed 1                349           pass    333,062 in 17 rules              at least 576
+sherman_duc     seed 2                349           pass    328,188 in 17 rules              at least 759
+sherman_duc     seed 3                349           pass    318,899 in 17 rules              at least 910
+sherman_duc     seed 4                349           pass    330,811 in 17 rules              at least 1,022
 ==============  ====================  ============  ======  ===============================  ==============
 
-No rule that the command judges had a marker in any draw. At the top, telling windows apart by the position of their
-shapes put 8 of the default draw's 349 windows and 10 of seed 1's on the place of another, so the top's union is a
-lower bound. Seeds 3 and 4 of the tile had run on r09's database, whose views equal r12's, and passed, which brought
-the tile's union to 79 of 84 windows; their folders were lost with that machine. Four top seeds had run on r10's
-layout, which r11 and r12 replaced, and passed; their windows and marker counts were lost before they were written
-down. On r12's layout only seed 1 ran at the top, with ten cores, in 53 minutes, after the release runs had ended.
-The top's DRC on its signed-off layout has therefore read at least 576 of its 1,742 windows, a third, drawn with a
-preference for dense wiring; seeds 2 to 4 were not run.
+No rule that the command judges had a marker in any draw. Every top draw reported its stock markers in the same 17
+rules, most of them in V2.M3.AUX.2 (about 160,000) and V4.M5.AUX.2 (about 104,000). At the top, telling windows apart
+by the position of their shapes put up to 10 of a draw's 349 windows on the place of another, so the top's union is
+a lower bound. The top's seeds 2 to 4 ran side by side, five cores each, in 88 to 91 minutes (5,305 to 5,464 s), and
+the tile's seeds 3 and 4 side by side, seven cores each, in 8.5 minutes.
+
+The tile's five draws covered 79 of its 84 windows and the top's five at least 1,022 of its 1,742 (59%). Each draw
+adds fewer new windows than the one before, as a draw that favours dense wiring would. The top's windows that were
+read are marked below, north at the top, from ``flow/check/drc_windows.py sherman_duc`` over the five folders. The
+large unread area at the south centre is the keep-out, which holds no cell and no wire below M6, and the first and
+last columns lie mostly in the 9 um margins at the die's west and east edges::
+
+    .###########.##.####.#..#############.##################..####.###.
+    .#.##.###.#.###.#####.#.#############.#.##.#...#...########.###.###
+    .#..#..#.##...#####.##.##.###.#########.#..###..#..######.###.#.##.
+    .#.##.###.###.#.#.#.#..#.#.##.#######.#####.#####.#.####.##..##..#.
+    .######..#..##.#.#.#..#.##.#.########.#...#...#####..#.###..######.
+    ..#.##.##.#.##..#.###..#....##.#.####...##.###.###.##..##.###..###.
+    .###.##.#...####.#.##..#.#...#...##.#..#.###..#.#...####..##..#.#..
+    .#.###..####...##..#.#.##.##.#.#####.#..####.#.##.#.#..#.##.######.
+    .#.###...##.#......##..#...##.#####.#..##..#.#.#..###..##..###.##..
+    .#....#..##..#.#.##..#..#.####.####.##.#..##.##..##.##.##..#.#...#.
+    .##.##..##.##.#....###.#...#.#########.####..##.###.##..#..##...#..
+    .#...#....####..###..#.##.#..########..#.###.#####.##.########..##.
+    .##...#####.#.###.#########.#################..#######.###.###.###.
+    .##.#.####..#.#.###.##.##.##.########.####.#.#..####.#..#.#..#.#..#
+    ...#.#..###.##...##.##....#.##.........#.#.#..#.#...##.#########.#.
+    .####..###.##..##.##.#..##..##.......###..##.#.....#.###.##..###.#.
+    .#....####....#..#.###.#.#####........#..#.#.####.#.####.###.#####.
+    .#..#.####..##.#.##.#.#.######.......##.###..#..#.#######.####..#..
+    .#.##.##.###.#.#.#####.###.###........##..####....###..####.##.#.#.
+    .#####...#####.#.#####.#.##.##.......#.###..########.####.##...###.
+    .#.##.##..#...#...########.##........##.##.#..#...####..#...#.####.
+    .##.##.##.#..#.#.#######.##..........#.....#.#.##.##.#####..##.###.
+    .###..##.#....#.#..##...####.#.........#####.###.#.#..#.#.#..#.###.
+    .########.##.#..#####.####..#.........#..###..##...###....#.##.#...
+    ####..#....#.#....#..#.##...##........#.#..#..#...##.##..#######..#
+    ########.##.#.#..######.####.#######..#####.######.#######.#######.
+
+Up to 720 of the top's windows, and 5 of the tile's, were never drawn, among them most of the keep-out and the side
+margins, and DRC has not read them. Four top seeds had also run on r10's layout, which r11 and r12 replaced, and
+passed; their windows were not recorded.
 
 Worst paths of the tile
 -----------------------

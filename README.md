@@ -70,8 +70,9 @@ is why the tile-to-tile hops are judged by flat timing.
 ## Not run or not judged
 
 - DRC reads the windows that `signoff` draws, 36 of 84 in the tile and 349 of 1,742 at the top in each run. On
-  r12's layouts, three draws covered 70 of the tile's 84 windows, and two draws at least 576 of the top's 1,742
-  (a third, weighted to dense wiring). Markers in rules that stock ASAP7 blocks also break are not judged.
+  r12's layouts, five draws each passed, covering 79 of the tile's 84 windows and at least 1,022 of the top's 1,742
+  (59%, weighted to dense wiring). The rest, most of the keep-out and the die's side margins among them, was not
+  read. Markers in rules that stock ASAP7 blocks also break are not judged.
 - ASAP7 has no antenna rules and no LVS deck. LVS traces the layout's metal and vias to every cell pin and extracts
   no device. The flow's own `make lvs` was not used.
 - IR drop is static, from ideal sources, with activity from a simulation without cell delays. No dynamic drop,
