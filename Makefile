@@ -63,7 +63,8 @@ tile-groute: $(TILE_BUILD)/7_groute.odb
 tile-droute: $(TILE_BUILD)/8_droute.odb
 tile-eco: $(TILE_BUILD)/8_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
-tile-views: $(addprefix $(TILE_BUILD)/views/,duc_tile.lef duc_tile_slow.lib duc_tile_typical.lib duc_tile_fast.lib)
+tile-views: $(addprefix $(TILE_BUILD)/views/,duc_tile.lef duc_tile_slow.lib duc_tile_typical.lib duc_tile_fast.lib \
+  duc_tile_slow_early.lib duc_tile_typical_early.lib duc_tile_fast_early.lib)
 tile-paths: $(TILE_BUILD)/reports/9_final_groups.rpt
 
 ci-tile: tile-place
@@ -153,12 +154,14 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/10_gds.hash
 # views for the top, each corner in a session of its own
 TILE_VIEWS := $(TILE_BUILD)/views
 $(TILE_BUILD)/views.hash: $(TILE_BUILD)/6_final.odb FORCE
-	@$(call stamp,$< $(TILE_BUILD)/6_final.spef $(TILE_FLOW)/views.tcl $(TILE_FLOW)/views.sdc,$(ASAP7_USE_VT))
+	@$(call stamp,$< $(TILE_BUILD)/6_final.spef $(TILE_FLOW)/views.tcl $(TILE_FLOW)/views.sdc \
+	  flow/handoff/drive_slews.tcl flow/handoff/model_arcs.tcl,$(ASAP7_USE_VT))
 
 $(TILE_VIEWS)/duc_tile.lef: $(TILE_BUILD)/views.hash
 	$(call run,views_lef,env VIEW=lef $(openroad) $(TILE_FLOW)/views.tcl,$(TILE_BUILD))
 
-$(TILE_VIEWS)/duc_tile_%.lib: $(TILE_BUILD)/views.hash
+# the late model and the early one, from one session
+$(TILE_VIEWS)/duc_tile_%.lib $(TILE_VIEWS)/duc_tile_%_early.lib: $(TILE_BUILD)/views.hash
 	$(call run,views_$*,env VIEW=$* $(openroad) $(TILE_FLOW)/views.tcl,$(TILE_BUILD))
 
 -include flow/sherman_duc.mk

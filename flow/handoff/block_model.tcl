@@ -1,9 +1,10 @@
-# usage: CELL=NAME MODEL=X.lib LIBS='...' RUN=build/signoff/NAME/timing/MODE/CORNER OUT=X.tsv
+# usage: CELL=NAME MODEL=X.lib EARLY_MODEL=X_early.lib LIBS='...' RUN=build/signoff/NAME/timing/MODE/CORNER REFERENCE=X.tsv OUT=X.tsv
 #   sta -no_init -exit flow/handoff/block_model.tcl
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_liberty $::env(MODEL)
+read_liberty -min $::env(EARLY_MODEL)
 
 # wrapper
 set model [lindex [get_lib_cells -quiet */$::env(CELL)] 0]
@@ -44,25 +45,14 @@ $reader alias unknown record
 $reader invokehidden source $::env(RUN)/effective.sdc
 interp delete $reader
 
+# the reference registers' clock arrivals in the sign-off run, early and late
 set arrivals {}
-set facts [open $::env(RUN)/sta.tsv]
+set facts [open $::env(REFERENCE)]
 while {[gets $facts line] >= 0} {
-  set fields [split $line \t]
-  if {[lindex $fields 0] eq "reference"} {
-    dict set arrivals [lindex $fields 2] [lindex $fields 3]
-  }
+  lassign [split $line \t] pin early late
+  dict set arrivals $pin [dict create early $early late $late]
 }
 close $facts
-
-set derates {}
-foreach command $commands {
-  if {[lindex $command 0] eq "set_timing_derate" && [llength $command] == 3} {
-    dict set derates [string trimleft [lindex $command 1] -] [lindex $command 2]
-  }
-}
-if {[lsort [dict keys $derates]] ne {early late}} {
-  error "$::env(RUN)/effective.sdc: no single early and late derate"
-}
 
 proc objects {word} {
   if {[llength $word] == 2 && [lindex $word 0] in {ports clocks lib_cells}} {
@@ -71,9 +61,9 @@ proc objects {word} {
   return $word
 }
 
-# The model's arcs count from its clock pin, with the block's insertion inside. Sign-off counts a budget from its
-# reference register's clock, late for -max and early for -min, and records only the mean of the two. So each such
-# budget moves by that mean under the run's derates, later for inputs and earlier for outputs.
+# The model's arcs count from its clock pin, with the block's insertion inside. Sign-off counts a -max budget from its
+# reference register's late clock arrival and a -min budget from the early one, at inputs and outputs alike, and
+# takes no reconvergence credit against the reference. Each budget is moved by that arrival.
 # sign-off writes its constraints in ns
 set_cmd_units -time ns
 set moved 0
@@ -89,10 +79,12 @@ foreach command $commands {
       if {$at >= 0} {
         set pin [lindex $arguments $at+1 1]
         if {![dict exists $arrivals $pin]} {
-          error "$::env(RUN)/sta.tsv gives no arrival at the reference $pin"
+          error "$::env(REFERENCE) gives no arrival at the reference $pin"
         }
-        set derate [dict get $derates [expr {"-max" in $arguments ? "late" : "early"}]]
-        set arrival [expr {[dict get $arrivals $pin] * $derate}]
+        if {("-max" in $arguments) == ("-min" in $arguments)} {
+          error "$::env(RUN)/effective.sdc: a budget at $pin is given for both sides or neither"
+        }
+        set arrival [dict get $arrivals $pin [expr {"-max" in $arguments ? "late" : "early"}]]
         set value [expr {[lindex $arguments 0] + ($name eq "set_input_delay" ? $arrival : -$arrival)}]
         set arguments [lreplace [lreplace $arguments $at $at+1] 0 0 $value]
         incr moved

@@ -28,17 +28,14 @@ GROUPS = {
     ],
 }
 MODES = ["func", "shift"]
-CORNERS = ["SS", "FF"]
+CORNERS = ["SS", "TT", "FF"]
 
-# Outputs: the derates reach the model's clock-to-output arcs as they reach every inner stage at sign-off, and the
-# one approximation left is the reference register's arrival, taken as its mean under the derates. Measured: within
-# 10 ps at SS and 2 ps at FF.
-OUTPUT_TOLERANCE = 12.0
-# Inputs: a setup or hold arc of the model is one figure without derates, while sign-off derates the inner data path
-# and the capture clock by 5% and spreads early from late slews by about 2% more. The model is therefore optimistic
-# by about 7% of the inner delay, up to 47 ps for the AHB inputs at SS, whose decode path and clock add to about
-# 700 ps, and never pessimistic beyond the reference's approximation.
-INPUT_OPTIMISM = 60.0
+# The model's worst slack in a port group may read at most this much better than sign-off's, and at most this much
+# worse. The setup and hold arcs carry the inner derates, and the references' arrivals are read exactly, so what
+# remains is the model's own simplification: one check value for every register of an input, and one clock-to-output
+# table for both sides of an output.
+OPTIMISM = 3.0
+PESSIMISM = 25.0
 
 
 def fail(message):
@@ -85,6 +82,20 @@ def read_signoff(path):
     return directions, worst
 
 
+# the mean of each reference's early and late arrival, as sign-off records it
+def read_mean_references(path):
+    mean = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "reference":
+                try:
+                    mean[fields[2]] = float(fields[3])
+                except (IndexError, ValueError):
+                    fail(f"{path}:{number}: unread reference row")
+    return mean
+
+
 def read_model(path):
     worst = {}
     with open(path) as handle:
@@ -99,27 +110,54 @@ def read_model(path):
     return worst
 
 
-def time_model(level, model, libraries, run, out):
-    for path in (model, f"{run}/effective.sdc", f"{run}/sta.tsv"):
-        if not os.path.isfile(path):
-            fail(f"{path}: missing")
+def run_tool(command, environment, log, out, what):
     if os.path.exists(out):
         os.remove(out)
-    log = os.path.splitext(out)[0] + ".log"
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "block_model.tcl")
-    environment = dict(os.environ, CELL=level, MODEL=model, LIBS=libraries, RUN=run, OUT=out)
     with open(log, "w") as handle:
-        status = subprocess.call(["sta", "-no_init", "-no_splash", "-exit", script], env=environment,
-                                 stdout=handle, stderr=subprocess.STDOUT)
+        status = subprocess.call(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
     if status != 0 or not os.path.isfile(out):
-        fail(f"timing {model} under {run} failed (exit {status}); see {log}")
+        fail(f"{what} failed (exit {status}); see {log}")
+
+
+# the early and late clock arrival of each reference register, from the sign-off run's own database
+def read_references(run, out):
+    for path in (f"{run}/sta.tcl", f"{run}/effective.sdc"):
+        if not os.path.isfile(path):
+            fail(f"{path}: missing")
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "reference_arrivals.tcl")
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", script]
+    run_tool(command, dict(os.environ, RUN=run, OUT=out), os.path.splitext(out)[0] + ".log", out,
+             f"reading the references of {run}")
+    references = {}
+    with open(out) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                references[fields[0]] = (float(fields[1]), float(fields[2]))
+            except (IndexError, ValueError):
+                fail(f"{out}:{number}: unread line")
+    if not references:
+        fail(f"{out}: no reference")
+    return references
+
+
+def time_model(level, model, early_model, libraries, run, reference, out):
+    for path in (model, early_model, f"{run}/effective.sdc", f"{run}/sta.tsv"):
+        if not os.path.isfile(path):
+            fail(f"{path}: missing")
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "block_model.tcl")
+    environment = dict(os.environ, CELL=level, MODEL=model, EARLY_MODEL=early_model, LIBS=libraries, RUN=run,
+                       REFERENCE=reference, OUT=out)
+    run_tool(["sta", "-no_init", "-no_splash", "-exit", script], environment, os.path.splitext(out)[0] + ".log", out,
+             f"timing {model} under {run}")
     return read_model(out)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(GROUPS))
-    parser.add_argument("--model", required=True, help="folder with LEVEL_ss.lib and LEVEL_ff.lib")
+    parser.add_argument("--model", required=True,
+                        help="folder with each corner's late and early model (LEVEL_ss.lib, LEVEL_ss_early.lib, ...)")
     parser.add_argument("--signoff", required=True, help="the level's sign-off timing folder")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -134,8 +172,16 @@ def main():
             fail(f"{corner}_LIBS is not set")
         for mode in MODES:
             run = f"{arguments.signoff}/{mode}/{corner}"
-            model = time_model(arguments.level, f"{arguments.model}/{arguments.level}_{corner.lower()}.lib",
-                               libraries, run, f"{arguments.out}/{mode}_{corner}.tsv")
+            reference = f"{arguments.out}/{mode}_{corner}_references.tsv"
+            references = read_references(run, reference)
+            mean = read_mean_references(f"{run}/sta.tsv")
+            for pin, (early, late) in sorted(references.items()):
+                if pin not in mean or abs((early + late) / 2 - mean[pin]) > 0.0005:
+                    fail(f"{reference}: {pin} at {early:.6f} and {late:.6f} ns, whose mean is not the "
+                         f"{mean.get(pin, 'missing')} ns of {run}/sta.tsv")
+            views = f"{arguments.model}/{arguments.level}_{corner.lower()}"
+            model = time_model(arguments.level, f"{views}.lib", f"{views}_early.lib", libraries, run, reference,
+                               f"{arguments.out}/{mode}_{corner}.tsv")
             directions, signoff = read_signoff(f"{run}/sta.tsv")
 
             # a port that sign-off times and the model does not has lost its arc
@@ -159,10 +205,9 @@ def main():
                         failures.append(f"{mode} {corner} {name} {check}: no timed path in the model")
                         continue
                     difference = min(ours) - min(theirs)
-                    high = OUTPUT_TOLERANCE if direction == "output" else INPUT_OPTIMISM
-                    mark = "" if -OUTPUT_TOLERANCE <= difference <= high else "  FAIL"
+                    mark = "" if -PESSIMISM <= difference <= OPTIMISM else "  FAIL"
                     print(f"{label} {min(ours):9.1f} {min(theirs):9.1f} {difference:7.1f}  "
-                          f"{-OUTPUT_TOLERANCE:g} to {high:g}{mark}")
+                          f"{-PESSIMISM:g} to {OPTIMISM:g}{mark}")
                     if mark:
                         failures.append(f"{mode} {corner} {name} {check}: model {min(ours):.1f} ps, "
                                         f"sign-off {min(theirs):.1f} ps")
