@@ -55,5 +55,8 @@ if errors or not vias:
     print(f"{errors} faulty cells, {vias} via cells")
     sys.exit(1)
 
-stream.write(gds_file)  # noqa: F821
+# no write time in the stream, so that a rebuild of the same layout gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(gds_file, save_options)  # noqa: F821
 print(f"wrote {gds_file}")  # noqa: F821

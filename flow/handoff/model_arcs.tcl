@@ -27,8 +27,8 @@ foreach clock [all_clocks] {
       }
     }
   }
+  unset_input_delay -clock $clock [all_inputs -no_clocks]
 }
-unset_input_delay -clock [all_clocks] [all_inputs -no_clocks]
 
 # the model's check values, replaced line by line
 set channel [open $model]

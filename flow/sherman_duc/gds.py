@@ -72,5 +72,8 @@ if empty:
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top.name).copy_tree(top)
-stream.write(gds)  # noqa: F821
+# no write time in the stream, so that a rebuild of the same layout gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(gds, save_options)  # noqa: F821
 print(f"wrote {gds}: {stream.cells()} cells; {len(orphans)} unused cells left out")  # noqa: F821
