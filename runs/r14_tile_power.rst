@@ -85,9 +85,34 @@ The three largest causes
 The hold-padding buffers draw 0.53 mW (2.5%), and the port and repair buffers 0.43 mW. Leakage is negligible at
 TT, so a change of threshold flavour alone would not move the figure.
 
+How often registers take a new value
+------------------------------------
+
+``flow/check/register_activity.py`` reads the activity that the power run applied (``activity/activity.tcl``) with
+the netlist and the power results, and gives for each register the share of its clocked cycles in which its value
+changes. It took 3.5 s and was seen to fail on a copy of the activity file with one line garbled (``FAIL ... line
+5000: cannot read ...``), on a register without an activity entry and on one that it cannot assign.
+
+==========  =========  ===========
+change      registers  power (mW)
+==========  =========  ===========
+never              31       0.0346
+up to 1%           35       0.0432
+1 to 10%          117       0.0453
+10 to 30%         197       0.3441
+30 to 60%       3,176       6.4742
+over 60%           10       0.0285
+==========  =========  ===========
+
+Almost every register takes a new value in 30 to 60% of the cycles in which it is clocked, as the workload's
+random baseband makes it. Registers that change in fewer than 10% of their clocked cycles draw 0.12 mW in all
+(1.8% of the registers' power), so gating registers where their value does not change would save little on this
+workload. The largest of them are the configuration chain's output registers, which load the chain bus every
+cycle, and the control delays. hb1's gated delay line is clocked in 51.1% of cycles, and its registers change in
+47% of those.
+
 Not judged here
 ---------------
 
 The breakdown reads one workload, the sign-off bench's sustained sixteen-channel run, and the activity that it
-gives without cell delays, so glitch power is not in it. Whether each register's value changes in the cycles in
-which it is clocked was not measured.
+gives without cell delays, so glitch power is not in it.

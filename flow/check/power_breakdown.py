@@ -6,29 +6,14 @@ import re
 import sys
 import textwrap
 
+from tile_units import hierarchy, milliwatts, output_pins, print_table, unit_by_name
+
 if len(sys.argv) != 3:
     sys.exit("usage: power_breakdown.py POWER_DIR NETLIST")
 power_dir, netlist_path = sys.argv[1:]
 table_path = os.path.join(power_dir, "instances.tsv")
 
 # names
-hierarchy = {
-    "u_chain_node": "configuration chain",
-    "u_hb1": "hb1",
-    "u_hb2": "hb2",
-    "u_nco": "NCO and sine table",
-    "u_mixer": "mixer",
-    "u_isinc": "inverse sinc",
-    "u_output_stage": "output stage",
-}
-top_registers = {
-    "x_i": "input capture",
-    "x_q": "input capture",
-    "load": "input capture",
-    "bypass_delay": "control delays",
-    "mute_delay": "control delays",
-    "ft_out": "feedthrough",
-}
 flow_groups = [
     ("hold padding", re.compile(r"hold\d+")),
     ("port buffers", re.compile(r"(input|output)\d+")),
@@ -43,8 +28,6 @@ kinds = ["clock network", "register", "combinational"]
 flavours = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 clock_port = "clk"
 
-# asap7 cells name their outputs from this set; every other pin is an input
-output_pins = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
 def fail(path, line, message):
@@ -55,40 +38,12 @@ def netlist_line(position):
     return text.count("\n", 0, position) + 1
 
 
-def unit_by_name(name):
-    if "/" in name:
-        return hierarchy.get(name.split("/")[0])
-    match = re.match(r"(\w+)(\[\d+\])?\$", name)
-    return top_registers.get(match.group(1)) if match else None
-
-
 def column(group, index):
     return math.fsum(values[index] for values in group)
 
 
-def milliwatts(watts):
-    return f"{watts * 1e3:.4f}"
-
-
 def share(watts, whole):
     return f"{100 * watts / whole:.1f}" if whole else "-"
-
-
-def print_table(title, headings, rows):
-    print(textwrap.fill(title, 116))
-    print()
-    widths = [max(len(row[i]) for row in [headings] + rows) for i in range(len(headings))]
-    numeric = [all(re.fullmatch(r"[-+\d.,]*", row[i]) for row in rows) for i in range(len(headings))]
-    border = "  ".join("=" * width for width in widths)
-    print(border)
-    for row in [headings, None] + rows:
-        if row is None:
-            print(border)
-            continue
-        print("  ".join(cell.rjust(width) if right else cell.ljust(width)
-                        for cell, width, right in zip(row, widths, numeric)).rstrip())
-    print(border)
-    print()
 
 
 # netlist
