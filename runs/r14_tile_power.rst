@@ -107,9 +107,10 @@ over 60%           10       0.0285
 Almost every register takes a new value in 30 to 60% of the cycles in which it is clocked, as the workload's
 random baseband makes it. Registers that change in fewer than 10% of their clocked cycles draw 0.12 mW in all
 (1.8% of the registers' power), so gating registers where their value does not change would save little on this
-workload. The largest of them are the configuration chain's output registers, which load the chain bus every
-cycle, and the control delays. hb1's gated delay line is clocked in 51.1% of cycles, and its registers change in
-47% of those.
+workload. The largest of them are the control delays and the configuration chain's shadow registers. The chain's
+40 output registers load the chain bus in every cycle and change in about half of them, although a valid word is
+on the bus in 0.74% of cycles; they draw 0.10 mW. hb1's gated delay line is clocked in 51.1% of cycles, and its
+registers change in 47% of those.
 
 Not judged here
 ---------------
