@@ -25,7 +25,9 @@ with NAME standing for the level.
    * - ``NAME.lef``
      - abstract with the outline, pins and obstructions
    * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - late timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``NAME_ss_early.lib``, ``NAME_tt_early.lib``, ``NAME_ff_early.lib``
+     - early timing models of the same corners (see Timing models)
    * - ``NAME.v``
      - netlist
    * - ``NAME.spef``
@@ -274,6 +276,70 @@ The budgets assume a BUFx4_ASAP7_75t_R driving each input, 20 fF on each ``dac_d
 outputs. The macro was signed off with 30 ps of setup and 8 ps of hold uncertainty and a 5% early and late derate on
 cells and nets. The paths from ``rst_n`` inside the macro are bounded to one ``clk`` period.
 
+Timing models
+-------------
+
+Each corner has two timing models of each level: ``NAME_ss.lib`` (and ``_tt``, ``_ff``) for late (setup) analysis
+and ``NAME_ss_early.lib`` for early (hold) analysis. The chip must read the early model as the minimum library of
+the corner, for example with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. The two differ only in
+their clock-to-output arcs. Early timing reads the low end of the ASAP7 cells' pin capacitance ranges, so the
+macro's early clock-to-output delays are up to 14% shorter than the late ones, and a single model would be
+optimistic at every output in hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - effect
+     - in the macro's arcs
+     - applied by the chip
+   * - clock tree of the macro, from the ``clk`` and ``hclk`` pins to its registers
+     - yes, propagated, in every arc
+     - --
+   * - 5% early and late derate on the macro's own cells and nets
+     - yes, in the setup and hold arcs (late data against the early capture clock for setup, early data against
+       the late capture clock for hold)
+     - on the clock-to-output arcs only, as on the chip's own cells (``set_timing_derate -early 0.95`` and
+       ``-late 1.05`` on cell delays). No ``-cell_check`` derate may be applied to the macro.
+   * - input edge
+     - the edge of a BUFx4_ASAP7_75t_R driving the pin at that corner (34.0 ps rise at ``clk`` at SS, for the
+       tile); the arcs do not vary with the edge at the pin
+     - the delay of the chip's own driver, and its load on the net
+   * - output load
+     - no; the clock-to-output arcs are tables over the load
+     - the load of the chip's net
+   * - clock uncertainty
+     - no
+     - the chip's own (the macro was signed off with 30 ps for setup and 8 ps for hold)
+   * - reconvergence credit
+     - no; the macro's clock tree and the chip's are not common
+     - only on the chip's tree up to the macro's clock pins
+
+Timed this way, the models were compared with each level's own sign-off under the same budgets, port group by port
+group, in both modes and at all three corners (``make check-tile-model`` and ``make check-block-model``). The
+check counts each budget from the exact early or late clock arrival of its reference register in the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - model minus sign-off, worst slack of a port group
+     - run
+   * - ``duc_tile``
+     - -1.3 to +2.4 ps (inputs -1.3 to +2.4, outputs -0.7 to +1.7)
+     - r13
+   * - ``sherman_duc``
+     - -11.4 to +1.4 ps (inputs -0.8 to +1.4, outputs -11.4 to +1.3)
+     - r13
+
+A positive difference means that the model reads more slack than the macro has. Both checks fail on a model that
+reads more than 3 ps above or more than 25 ps below sign-off in any group. The inputs' residue comes from the scalar
+check arcs, which hold one value for every register that an input reaches. At the block's ``dac_data`` ports the
+model reads up to 11.4 ps less hold slack than sign-off, because the block's own sign-off reads one tile model a
+corner for both sides and so times the tiles' outputs with their late delay in hold too. The block's model is
+right there. The models of release 1.0 carried no on-chip variation in their check arcs and one clock-to-output
+delay for both sides, and the tightened check reads them up to 29.1 ps optimistic in the tile and 42.9 ps in the
+block (AHB-Lite setup at SS, against r12's sign-off, from whose layout they were written).
+
 Scan test
 ---------
 
@@ -390,9 +456,6 @@ following were not run or not judged:
   too (47,211 in 13 rules in the tile and 330,948 in 17 rules at the top, r12) were not judged.
 * ASAP7 has no antenna rules, and no antenna check was made.
 * ASAP7 has no LVS deck. Sign-off traced the layout's metal and vias to the cells' pins and extracted no device.
-* The Liberty models carry no on-chip variation in their setup and hold arcs, so input checks against them read up
-  to 47 ps more slack than the macro's own sign-off (AHB-Lite inputs at SS). Outputs agree within 10 ps. The chip
-  should keep that margin at the macro's inputs, or time them with the netlist, SPEF and SDC.
 * The clock-domain crossings were checked for their structure and in simulation. No metastability simulation was
   made and no MTBF figure was computed for the synchronizers.
 * The IR drop is static only, from ideal sources, with activity from a simulation without cell delays, which leaves

@@ -22,6 +22,8 @@ r11  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.
 r11  sherman_duc  signoff    +75.6     0    +12.2      0         0    1,227 (top's own)  :doc:`r11_clean_signoff`
 r12  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r12_clean_signoff`
 r12  sherman_duc  signoff    +75.6     0    +12.2      0         0    1,227 (top's own)  :doc:`r12_clean_signoff`
+r13  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r13_handoff_models`
+r13  sherman_duc  signoff    +45.2     0    +10.2      0         0    1,227 (top's own)  :doc:`r13_handoff_models`
 ===  ===========  =========  ========  ===  =========  ========  ===  =================  =====================
 
 r07 was stopped in detailed routing; its slack is that of global routing, and 21 is the router's own count.
@@ -34,3 +36,8 @@ every script passing; its build folder was lost before the release runs. r12 is 
 from a clean checkout of commit ``98bfa66``, which repeated r11's figures, SIGNOFF PASS at both levels with every
 script passing, and ``signoff run --release`` passing at both levels on its databases. Release 1.0 is the commit
 tagged ``v1.0``, which adds to ``98bfa66`` only the README, documents and run records.
+
+r13 is release 1.0.1's development run, in a copy of r12's build folder: the tile's models now carry the inner
+on-chip variation, and the top was rebuilt on them from synthesis and signed off again. It is not a clean-checkout
+run. r14 is no run of the flow: it breaks the tile's sign-off power down by kind and unit
+(:doc:`r14_tile_power`).

@@ -109,7 +109,7 @@ set type ""
 set table ""
 set shifted {}
 set output {}
-foreach line [split [join $output_late \n] \n] {
+foreach line $output_late {
   if {[regexp {^library\s*\((\S+)\)\s*\{} $line -> name]} {
     set line "library (${name}_early) \{"
   } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {

@@ -9,7 +9,7 @@ distribution.
 
 ![sherman_duc routed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r11_top_final.png)
 
-**The design is signed off.** `make signoff`, run once as one command from a clean checkout of commit `98bfa66`
+**Release 1.0 is signed off.** `make signoff`, run once as one command from a clean checkout of commit `98bfa66`
 into an empty build folder (run r12, 5 h 12 min), rebuilt both levels to GDS, built the hand-off views, gave SIGNOFF
 PASS at both levels, and every one of the project's scripts passed. `signoff run --release` passed at both levels
 on r12's databases. Release 1.0 is tagged `v1.0`; it adds only documents and run records to `98bfa66`. Every figure
@@ -43,6 +43,25 @@ The block-wide clock figures and the flat slacks come from the project's scripts
 each tile's parasitics. The tile and top figures come from each level's own sign-off run, in which the top reads
 the tiles by their Liberty views.
 
+## Release 1.0.1
+
+Release 1.0.1, on this branch, is not yet signed off or tagged. It replaces the hand-off timing models, which in 1.0
+read up to 43 ps more slack at the macro's inputs than the macro's own sign-off (see Hand-off views), and the top,
+rebuilt on the tile's new models. The tile's layout is unchanged. In r13, run in a copy of r12's build folder and not
+from a clean checkout, both levels gave SIGNOFF PASS (the top once `--record` had renewed its recorded figures,
+which had moved by more than 2%) and every project script passed. The clean-checkout run of `make signoff` for
+1.0.1 has not been made. The top's figures that moved in r13:
+
+| target | specification | release 1.0 (r12) | r13 |
+|---|---|---|---|
+| compute clock 1.0 GHz at SS, top | setup slack ≥ 0 | +75.6 ps | +45.2 ps (baseband input into tile 7, now timed with the tile's derated setup arc) |
+| hold at FF, top | hold slack ≥ 0 | +12.2 ps | +10.2 ps |
+| scan shift, top | setup and hold slack ≥ 0 | +592.7 and +12.2 ps | +570.3 and +10.2 ps |
+| flat timing | setup and hold slack ≥ 0 | +36.9 ps (SS), +12.2 ps (FF) | +36.9 ps (SS), +10.2 ps (FF) |
+| clock skew and insertion | 100 ps and 590 ps block-wide | 40.2 ps and 448.2 ps at SS | 37.8 ps and 447.3 ps at SS |
+| tile-to-tile hold margin | at least 100 ps | 152.6 ps | 152.6 ps at FF, flat, worst of 1,036 hops |
+| power | none set | 337.5 mW | 337.6 mW |
+
 ## Hand-off views
 
 `make handoff` builds the views of both levels from the final databases into `build/handoff/duc_tile/` and
@@ -52,7 +71,7 @@ the tiles by their Liberty views.
 |---|---|
 | layout | `NAME.gds` (the block's holds the tiles' layout) |
 | abstract | `NAME.lef`: pins, supply pins (M5 in the tile, M9 at the top), every occupied layer obstructed |
-| timing | `NAME_ss.lib`, `NAME_tt.lib`, `NAME_ff.lib`: clock propagated, scan arcs included |
+| timing | `NAME_ss.lib`, `NAME_tt.lib`, `NAME_ff.lib` for late analysis and `NAME_ss_early.lib`, `NAME_tt_early.lib`, `NAME_ff_early.lib` for early analysis: clock propagated, inner derates in the check arcs, scan arcs included |
 | netlist | `NAME.v`; the block's holds sixteen instances of `duc_tile` |
 | parasitics | `NAME.spef`, the final extraction |
 | constraints | `NAME_func.sdc`, `NAME_shift.sdc`, each mode as signed off |
@@ -62,10 +81,15 @@ The LEF, Liberty and pin map of both levels are also committed under `views/`, a
 them equal to the ones just built. The integration notes (doc/integration.rst) give the outline, clocking, resets,
 budgets, scan, supply and layers as the chip sees them.
 
-The block's timing model was timed alone against the block's own sign-off (`make check-block-model`). Outputs agree
-within 10.1 ps in every port group. Inputs are up to 47 ps optimistic (AHB-Lite setup at SS), because a Liberty setup
-or hold arc carries no on-chip variation. The tile's views have the same property, up to 34 ps on its inputs, which
-is why the tile-to-tile hops are judged by flat timing.
+Each corner has a late timing model (`NAME_ss.lib`) and an early one (`NAME_ss_early.lib`), which the chip reads as
+its minimum library. The setup and hold arcs hold the macro's inner 5% derates, and the integration notes
+(doc/integration.rst, Timing models) say which derates, uncertainty, drivers and loads the chip applies. `make
+check-tile-model` and `make check-block-model` time each model alone against its level's own sign-off, port group
+by port group, in both modes at SS, TT and FF, and fail when a model reads more than 3 ps more slack than sign-off
+or more than 25 ps less. In r13 the tile's models read -1.3 to +2.4 ps from sign-off and the block's -11.4 to +1.4 ps.
+Release 1.0's models fail these checks: they read up to 29.1 ps more slack than sign-off in the tile and 42.9 ps in
+the block against r12's sign-off, from whose layout they were written (38.4 ps against r13's; `make
+check-tile-model-1.0`, `make check-block-model-1.0`).
 
 ## Not run or not judged
 
@@ -126,4 +150,5 @@ sign-off configurations against the power grid (`make check-sources`), builds th
 both levels, checks both timing models against their sign-off, and runs all of these scripts. It took 5 h 12 min on
 15 cores (r12; r11 took 2 h 16 min on a faster machine) and runs outside CI. Each check that the project writes has
 a target or a sign-off fault on which it is seen to fail: `make xcheck-short-reset`, `make scan-check-broken`, `make
-measure-crossings-moved`, `make check-sources-edited` and `make check-block-model-cut-arc`.
+measure-crossings-moved`, `make check-sources-edited`, `make check-block-model-cut-arc`, and `make
+check-tile-model-1.0` and `make check-block-model-1.0`, which check release 1.0's models.
