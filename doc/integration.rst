@@ -7,7 +7,8 @@ distribution and the compute-clock tree. These notes give what the chip around i
 on. Ports and registers are specified in :doc:`interface` and the design in :doc:`specification`. Measured
 figures come from run r12, in which ``make signoff`` rebuilt and signed off both levels from a clean checkout and
 built the views. r12 repeated every figure of r11, the first such run, and the tile's figures equal those of r09. A
-few figures that these runs did not change name the run that first gave them.
+few figures that these runs did not change name the run that first gave them. The timing models and their figures
+are those of release 1.0.1 from r13, which rebuilt the top on the tile's new models.
 
 Views
 -----
@@ -283,8 +284,8 @@ Each corner has two timing models of each level: ``NAME_ss.lib`` (and ``_tt``, `
 and ``NAME_ss_early.lib`` for early (hold) analysis. The chip must read the early model as the minimum library of
 the corner, for example with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. The two differ only in
 their clock-to-output arcs. Early timing reads the low end of the ASAP7 cells' pin capacitance ranges, so the
-macro's early clock-to-output delays are up to 14% shorter than the late ones, and a single model would be
-optimistic at every output in hold.
+macro's early clock-to-output delays are shorter than the late ones (at the tile's ``dac_data[11]``, 256.5 against
+297.4 ps at SS before derates), and a single model would be optimistic at every output in hold.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +336,8 @@ A positive difference means that the model reads more slack than the macro has. 
 reads more than 3 ps above or more than 25 ps below sign-off in any group. The inputs' residue comes from the scalar
 check arcs, which hold one value for every register that an input reaches. At the block's ``dac_data`` ports the
 model reads up to 11.4 ps less hold slack than sign-off, because the block's own sign-off reads one tile model a
-corner for both sides and so times the tiles' outputs with their late delay in hold too. The block's model is
-right there. The models of release 1.0 carried no on-chip variation in their check arcs and one clock-to-output
+corner for both sides and so times the tiles' outputs with their late delay in hold too. There the model's figure
+is the correct one. The models of release 1.0 carried no on-chip variation in their check arcs and one clock-to-output
 delay for both sides, and the tightened check reads them up to 29.1 ps optimistic in the tile and 42.9 ps in the
 block (AHB-Lite setup at SS, against r12's sign-off, from whose layout they were written).
 
