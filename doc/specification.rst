@@ -341,6 +341,33 @@ between two stacks then stays inside the tile's share, at 0.26% on VDD and 0.31%
 straps fed along their whole length. With the top's own drop the rails reach 2.57% (VDD) and 1.93% (VSS) of the
 supply, within the 3%.
 
+Tile power
+~~~~~~~~~~
+
+A tile draws 20.85 mW at TT on the sign-off workload: 6.97 mW in its 3,566 flip-flops, 3.46 mW in the clock
+network and 10.42 mW in combinational cells, of which 0.02 mW is leakage (r14). Release 1.1 is to bring it to
+18.7 mW at most, with the function, latency, pins, outline and every timing target unchanged. Each change below is
+planned at its cause and judged at placement or global route with the same workload's activity, before one routed
+run takes them all.
+
+===================  =======  ===============================================================================
+cause                mW       planned change
+===================  =======  ===============================================================================
+clock buffers        3.37     380 BUFx12 LVT buffers drive 3,566 clock pins, about nine each. Larger sink
+                              clusters and a smaller buffer, on RVT where the insertion allows, while the port
+                              registers stay within ±15 ps of the tile's mean.
+hold padding         0.53     1,567 buffers pad the inputs against a minimum input delay of -100 ps. Flat
+                              timing reads at least 152.6 ps of hold on every hop, so the budget is derived
+                              anew from flat timing with less padding, while every hop keeps 100 ps.
+chain output         0.10     The chain's 40 output registers load the chain bus in every cycle, although a
+                              valid word is on it in 0.74% of cycles. Loading them only with a valid word is a
+                              change of the RTL and is taken only if the first two fall short.
+===================  =======  ===============================================================================
+
+Most registers take a new value in 30 to 60% of the cycles in which they are clocked, and registers that change in
+fewer than 10% of them draw 0.12 mW in all, so more clock gating would save little on this workload. Leakage is too
+small for a change of threshold flavour to matter except through internal power.
+
 Test
 ----
 
