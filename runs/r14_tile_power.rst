@@ -112,6 +112,27 @@ workload. The largest of them are the control delays and the configuration chain
 on the bus in 0.74% of cycles; they draw 0.10 mW. hb1's gated delay line is clocked in 51.1% of cycles, and its
 registers change in 47% of those.
 
+A first trial of the clock tree
+-------------------------------
+
+To size the first planned change, the tile's placed database of r13 was given three trees in sessions of their own
+(``clock_tree_synthesis`` as in ``flow/duc_tile/cts.tcl``, then the sign-off workload's activity where the pins
+exist and ``report_power`` at the slow corner). The scripts were not committed, and no tree went further than
+placement legalization.
+
+==========================================  ===========  ================  ===========  ===========
+tree                                        clock cells  clock power (mW)  total (mW)   latest clock
+==========================================  ===========  ================  ===========  ===========
+BUFx12 LVT, default clusters (as released)          625              2.83        16.47     219.3 ps
+BUFx6f RVT, default clusters                        664              2.10        15.75     236.7 ps
+BUFx4 RVT, 30 sinks and 60 um a cluster             168              1.17        15.02     260.7 ps
+==========================================  ===========  ================  ===========  ===========
+
+Clock cells count the tree's buffers and the load cells, and power is at SS with placement parasitics, so the
+figures only rank the trees. The smallest tree saves 1.66 mW of clock power and costs 0.21 mW in the registers,
+whose clock edges are slower, and 41 ps of insertion. Its effect on the port registers' spread and on timing was not
+judged.
+
 Not judged here
 ---------------
 
