@@ -117,8 +117,10 @@ A first trial of the clock tree
 
 To size the first planned change, the tile's placed database of r13 was given three trees in sessions of their own
 (``clock_tree_synthesis`` as in ``flow/duc_tile/cts.tcl``, then the sign-off workload's activity where the pins
-exist and ``report_power`` at the slow corner). The scripts were not committed, and no tree went further than
-placement legalization.
+exist and ``report_power`` at the slow corner). No tree went further than placement legalization. The trees were
+built with ``clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets`` and
+``-buf_list BUFx12_ASAP7_75t_L``, ``-buf_list BUFx6f_ASAP7_75t_R``, or ``-buf_list BUFx4_ASAP7_75t_R
+-sink_clustering_size 30 -sink_clustering_max_diameter 60``, in a copy of the stage script that stopped there.
 
 ==========================================  ===========  ================  ===========  ===========
 tree                                        clock cells  clock power (mW)  total (mW)   latest clock
