@@ -530,7 +530,19 @@ What remains
 * The models of the placed tile that CI uses to place the top (``flow/sherman_duc/tile_views.tcl``) were not
   changed.
 
+Release bars
+------------
+
+``signoff run --release`` passed at both levels on r13's databases, each with its own output folder::
+
+    SIGNOFF PASS duc_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS sherman_duc: 32 passed; not applicable: frozen, antenna
+
+``.ci/run`` on a clean clone of the commit with r13's views, with an empty home folder, ended with exit status 0
+after 1,612 s.
+
 Not run
 -------
 
-The clean-checkout run of ``make signoff`` for release 1.0.1 and its ``--release`` runs were not made in r13.
+The clean-checkout run of ``make signoff`` for release 1.0.1, and the ``--release`` runs on its databases, have not
+been made. Release 1.0.1 is not tagged until they pass.

@@ -49,8 +49,8 @@ Release 1.0.1, on this branch, is not yet signed off or tagged. It replaces the 
 read up to 43 ps more slack at the macro's inputs than the macro's own sign-off (see Hand-off views), and the top,
 rebuilt on the tile's new models. The tile's layout is unchanged. In r13, run in a copy of r12's build folder and not
 from a clean checkout, both levels gave SIGNOFF PASS (the top once `--record` had renewed its recorded figures,
-which had moved by more than 2%) and every project script passed. The clean-checkout run of `make signoff` for
-1.0.1 has not been made. The top's figures that moved in r13:
+which had moved by more than 2%), `signoff run --release` passed at both levels, and every project script passed.
+The clean-checkout run of `make signoff` for 1.0.1 has not been made. The top's figures that moved in r13:
 
 | target | specification | release 1.0 (r12) | r13 |
 |---|---|---|---|
