@@ -7,8 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 4
 export QT_QPA_PLATFORM ?= offscreen
 
-# threshold flavours, the first for clock buffers, ties, taps and the top's
-# flops (the tile's flops are RVT)
+# threshold flavours, the first for flops, clock buffers, ties and taps
 # SLVT is left out: the tile meets 1 GHz without it, and its leakage counts
 # against the transmitter's budget.
 export ASAP7_USE_VT ?= LVT RVT

@@ -314,11 +314,8 @@ flat timing against block timing                    6
 sum                                                 80
 ==================================================  ======
 
-The 100 ps figure leaves 20 ps beyond the sum. A tile's outputs must hold until 40 ps after its mean clock arrival
-(minimum output delay -40 ps), and its inputs may change from 60 ps before it (minimum input delay -60 ps), so the
-budgets give every hop 100 ps and the tile's own hold repair pads each input path by the difference. The outputs
-meet their minimum without padding, since a port register's clock-to-output and the buffered wire to the pin take
-about 50 ps at FF. Release 1.0 asked 0 and -100 ps, and flat timing then read at least 152.6 ps on every hop (r13).
+The 100 ps figure leaves 20 ps beyond the sum. Each tile's constraints give its inputs a minimum input delay low
+enough that the tile's own hold repair pads every input path by the difference.
 
 Power
 -----
@@ -347,34 +344,29 @@ supply, within the 3%.
 Tile power
 ~~~~~~~~~~
 
-Release 1.0's tile drew 20.85 mW at TT on the sign-off workload: 6.97 mW in its 3,566 flip-flops, 3.46 mW in the
-clock network and 10.42 mW in combinational cells, of which 0.02 mW was leakage (r14). Release 1.1 is to bring it
-to 18.7 mW at most, with the function, latency, pins, outline and every timing target unchanged. Three changes at
-their causes were each judged at global route with the workload's activity (r16) and then routed together (r17).
+A tile draws 20.85 mW at TT on the sign-off workload: 6.97 mW in its 3,566 flip-flops, 3.46 mW in the clock
+network and 10.42 mW in combinational cells, of which 0.02 mW is leakage (r14). Release 1.1 is to bring it to
+18.7 mW at most, with the function, latency, pins, outline and every timing target unchanged. Each change below is
+planned at its cause and judged at placement or global route with the same workload's activity, before one routed
+run takes them all.
 
-===================  ==================================  =========================================================
-cause                release 1.0                         release 1.1
-===================  ==================================  =========================================================
-clock buffers        380 BUFx12 LVT, about nine clock    clusters of up to 24 clock pins within 50 um, each on a
-                     pins each, 16 ps edges at TT        BUFx6f RVT, whose edges must stay under the 60 ps that
-                                                         sign-off allows at TT
-flip-flops           SDFH LVT, the flow's first          SDFH RVT, whose clock pin draws less internal power at
-                     flavour                             these edges. Setup repair may swap a flop back.
-hold padding         inputs padded against -100 ps,      inputs padded against -60 ps, outputs hold until 40 ps
-                     outputs hold past the edge          after the mean clock (see Tile-to-tile hold margin)
-===================  ==================================  =========================================================
-
-At global route the three changes together, with clusters of 30 clock pins within 60 um, took the estimate from
-20.90 to 18.43 mW. The clock network went from 3.51 to 1.60 mW, the flip-flops from 6.97 to 6.62 mW, and the hold
-buffers from 1,567 to 871, since the RVT flops' slower clock-to-output leaves most scan paths without padding. The
-insertion delay inside a tile grows by about 22 ps at SS, and the port registers stay within ±11 ps of the tile's
-mean. Routed, the same tile reads 18.39 mW (r17), but one of its clusters of 30 reached 63.5 ps edges at TT, so the
-clusters are now limited to 24 clock pins within 50 um.
+===================  =======  ===============================================================================
+cause                mW       planned change
+===================  =======  ===============================================================================
+clock buffers        3.37     380 BUFx12 LVT buffers drive 3,566 clock pins, about nine each. Larger sink
+                              clusters and a smaller buffer, on RVT where the insertion allows, while the port
+                              registers stay within ±15 ps of the tile's mean.
+hold padding         0.53     1,567 buffers pad the inputs against a minimum input delay of -100 ps. Flat
+                              timing reads at least 152.6 ps of hold on every hop, so the budget is derived
+                              anew from flat timing with less padding, while every hop keeps 100 ps.
+chain output         0.10     The chain's 40 output registers load the chain bus in every cycle, although a
+                              valid word is on it in 0.74% of cycles. Loading them only with a valid word is a
+                              change of the RTL and is taken only if the first two fall short.
+===================  =======  ===============================================================================
 
 Most registers take a new value in 30 to 60% of the cycles in which they are clocked, and registers that change in
-fewer than 10% of them draw 0.12 mW in all, so more clock gating would save little on this workload. The chain's 40
-output registers, which load the chain bus in every cycle although a valid word is on it in 0.74% of cycles, draw
-0.10 mW and are left as they are.
+fewer than 10% of them draw 0.12 mW in all, so more clock gating would save little on this workload. Leakage is too
+small for a change of threshold flavour to matter except through internal power.
 
 Test
 ----

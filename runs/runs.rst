@@ -54,4 +54,5 @@ documents and run records.
 
 r16 and r17 are release 1.1's development runs on the tile's power. r16 judged each change at global route with the
 project's power estimate, and its row is the run of all three from synthesis. r17 routed that tile, and its slack is
-the flow's own, on its extraction. Neither was signed off.
+the flow's own, on its extraction. Neither was signed off. Their flow changes were taken out again before the repairs
+of the configuration path, so that those are laid out on release 1.0.1's tile, and stay in the history at ``4d86c5a``.

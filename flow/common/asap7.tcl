@@ -24,7 +24,7 @@ foreach vt $vts {
   }
 }
 
-# the first threshold flavour gives clock buffers, ties, taps and the top's flops
+# the first threshold flavour gives flops, clock buffers, ties and taps
 set primary_tag [dict get $vt_tags [lindex $vts 0]]
 
 # cells the platform keeps out, and DFFHQx4, which has no scan twin; each

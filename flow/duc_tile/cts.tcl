@@ -6,16 +6,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # clock tree
-# Clusters of up to 24 flops within 50 um, each on one BUFx6f RVT, keep every
-# clock pin's edge well under sign-off's 60 ps at TT, with less than half the
-# buffers and about 2 mW less power than clusters of nine on BUFx12 LVT. With
-# 30 flops a cluster, one routed cluster reached 63.5 ps. The root keeps the
-# strong buffer at the centre pin.
-set root_buffer BUFx12_ASAP7_75t_$primary_tag
-set clock_buffer BUFx6f_ASAP7_75t_R
-clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
-  -repair_clock_nets
+# One strong buffer throughout keeps the insertion short and the slew at the
+# flops low; the tree starts at the centre pin, so its branches are short.
+set clock_buffer BUFx12_ASAP7_75t_$primary_tag
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
 

@@ -38,13 +38,12 @@ set_load 5 [all_outputs]
 set output_max 580
 set input_max 470
 
-# Outputs hold until 40 ps after the mean clock (min -40), which the output
-# registers meet at FF without padding, and inputs may change 60 ps before it
-# (min -60), so every input path is padded by 60 ps beyond hold in the
-# receiving tile. Each hop then keeps over 100 ps of hold margin at every
-# corner.
-set output_min -40
-set input_min -60
+# Inputs may change 100 ps before the mean clock (min -100), so every input
+# path is padded by 100 ps beyond hold in the receiving tile, while outputs
+# need only hold past the edge (min 0). Each hop then keeps over 100 ps of
+# hold margin at every corner.
+set output_min 0
+set input_min -100
 
 set outside [at_mean_arrival clk]
 

@@ -10,11 +10,9 @@ set block [ord::get_db_block]
 
 # scan flops
 # The flow's scan insertion fails on ASAP7, so each DFFHQN is replaced by the
-# SDFH of the same drive, which has the same QN output. SE joins scan_en and
-# SI waits on a tie cell until the chains are stitched after global placement.
-# The SDFH is RVT, whose clock pin draws less internal power than LVT's at the
-# clock tree's edge rates. Setup repair may still swap a flop back.
-set flop_tag R
+# SDFH of the same drive and flavour, which has the same QN output. SE joins
+# scan_en and SI waits on a tie cell until the chains are stitched after
+# global placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$primary_tag] scan_tie]
 set tie_net [odb::dbNet_create $block scan_tie_lo]
@@ -27,14 +25,14 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $flops {
-  regexp {^DFFHQNx(\d+)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> drive
+  regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive tag
   set name [$inst getName]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flop_tag] $name]
+  set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$tag] $name]
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan findITerm $pin] connect $net

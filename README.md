@@ -17,8 +17,8 @@ other project script passed. `signoff run --release` passed at both levels on r1
 benches and vectors compared. Release 1.0.1 is tagged `v1.0.1` and adds only documents and run records to `420d6c8`.
 Release 1.0 is tagged `v1.0` (run r12). Both releases have the same layouts: r15 rebuilt the tile's stream byte for
 byte and the top to r12's figures. Every figure below is from r15 unless its row names another run, and the picture
-is of r11's layout, which r12 and r15 repeated. Runs are recorded in `runs/`. The branch holds release 1.1's tile
-changes after `v1.0.1`, which are not signed off (see Release 1.1, in progress).
+is of r11's layout, which r12 and r15 repeated. Runs are recorded in `runs/`. The tile power work of runs r16 and r17 (clock clusters, RVT
+flops, hop budgets) is recorded there but is not in the flow, which builds release 1.0.1's tile.
 
 | target | specification | measured (r15) |
 |---|---|---|
@@ -61,30 +61,6 @@ had committed.
 | hold at FF, top | hold slack ≥ 0 | +12.2 ps | +12.2 ps |
 | scan shift, top | setup and hold slack ≥ 0 | +592.7 and +12.2 ps | +592.7 and +12.2 ps |
 | timing models against sign-off | at most 3 ps more slack, at most 25 ps less | up to 29.1 ps more (tile) and 42.9 ps more (block) | tile -1.3 to +2.4 ps, block -11.4 to +1.5 ps |
-
-## Release 1.1, in progress
-
-This branch goes on past `v1.0.1` with release 1.1, which is to bring a tile's power from 20.85 mW to at most
-18.7 mW at TT on the sign-off workload without changing the function, pins, outline or any timing target
-(specification, Tile power). It is not signed off, and the top has not been rebuilt on its tile. Three changes of the
-tile's flow were judged at global route with the project's power estimate (`flow/check/power_estimate.tcl`) on the
-workload's activity (r16), and then routed together (r17):
-
-| change | cause | global route, estimate |
-|---|---|---|
-| clock clusters of up to 24 flops on BUFx6f RVT, instead of about nine on BUFx12 LVT | clock network 3.46 mW | clock network 3.51 to 1.60 mW |
-| RVT scan flops instead of LVT | clock-pin internal power of 3,566 flops | flops 7.03 to 6.68 mW, 1,567 to 871 hold buffers |
-| hop budgets of -60 ps (inputs) and -40 ps (outputs) instead of -100 and 0 ps | hold padding, with 152.6 ps at the worst hop | 234 fewer hold buffers, setup +22 ps |
-
-| figure | release 1.0.1 (r15) | r17, routed |
-|---|---|---|
-| tile power at TT | 20.85 mW (sign-off) | 18.39 mW (project estimate on the flow's extraction) |
-| tile setup at SS, hold at FF | +20.7 ps, +0.36 ps (sign-off) | +36.8 ps, +3.7 ps (flow) |
-| tile cells, routed | 28,629 | 27,468 |
-| worst clock-pin edge at TT | 16 ps | 63.5 ps in one cluster of 30, over the 60 ps that sign-off allows |
-
-r17 ran with clusters of 30 flops. The clusters are now limited to 24 within 50 um, which has not been run. r17 was
-not signed off, and the top, flat timing with the new budgets and the block's power have not been run.
 
 ## Hand-off views
 
