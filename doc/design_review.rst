@@ -4,7 +4,11 @@ Sherman-DUC design review
 The plan was reviewed before design work against the requirements alone, by reviewers who had no part in it and
 worked concrete cases through it. A second set of cases was found later by reading the plan and the requirements.
 Each finding below was shown with a failing case, and the specification carries each fix. The last column names the
-bench run (``+test=NAME``), script or run record that covers the case.
+bench run (``+test=NAME``), script or run record that covers the case. Rows C1 to C3 are defects of the configuration
+path found in simulation after release 1.0.1. Their repair changed the landing mechanism, so the change plan was
+reviewed in the same way by a reviewer who had no part in it, with the requirements and the plan alone. That review
+worked the cases of rows C1 to C3 and ran a behavioural model of the new chain master on the tile's chain logic with
+sync spacings of 1 to 30 cycles. Its findings are rows C4 to C6.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +47,8 @@ bench run (``+test=NAME``), script or run record that covers the case.
    * - R6
      - A sync and a write in one chain word land the old value at the last tile and the new one at the first; a write just after the sync lands on near tiles only.
      - minor
-     - A tile that takes a write in its landing cycle loads the active copy from the chain data, and the chain master issues no write for four cycles after a sync word.
-     - tile bench ``write_sync`` and ``vectors_settings``, top bench ``sync_hops``: a sync with a write to each hop, and writes one to four cycles after a sync
+     - A tile that takes a write in its landing cycle loads the active copy from the chain data, and a write to position p leaves the chain head 3 − p cycles after it is issued, so it reaches its shadow at the same edge on every tile (C1).
+     - tile bench ``write_sync`` and ``vectors_settings``, top bench ``sync_hops`` and ``sync_held``: a sync with a write to each hop, writes one to four cycles after a sync, and syncs one to four cycles apart
    * - R7
      - A mirrored 64 um tile puts its pins 0.016 um off the M5 tracks, and 102 um is 377.8 rows.
      - minor
@@ -80,3 +84,33 @@ bench run (``+test=NAME``), script or run record that covers the case.
      - serious
      - ``hresetn`` is released synchronously; the address phase is reset by it directly, and the data phase waits until the internal reset and FIFO clearing have ended.
      - top bench ``hresetn_alone`` and ``rst_n_alone``: an access in the first cycle after each reset ends, with readback
+   * - C1
+     - ``sync`` held high, or repeated within four cycles, reloads the chain master's four-cycle hold-off at every sync word, so no write leaves: the last landing misses writes completed long before it, and once the FIFO is full the bus stalls for as long as the pattern lasts.
+     - serious
+     - No hold-off. A write to position p leaves the chain head 3 − p cycles after it is issued, so every write reaches its shadow at the same edge whichever tile takes it, and lands with the sync word that it was issued with and every later one. A chain head carries one write a cycle, and a write that would share it waits at most three cycles.
+     - top bench ``sync_held``: a sync held for 100 cycles with a write early in it, and syncs two to four cycles apart with more than nine writes, checked on every DAC port after the last sync; ``sync_hops``
+   * - C2
+     - ``hresetn`` falls in the data phase of a channel write. The slave pushes the entry at the next edge with the HWDATA of that edge, the ``clk`` side pops it before its own clear request blocks it, and a later sync lands a value nobody wrote.
+     - serious
+     - A write enters the FIFO two ``hclk`` edges after it completes, through two commit stages, and only if the synchronizer of ``hresetn`` saw it high at the completing edge. The wait-state rule counts the writes in the stages.
+     - top bench ``hresetn_cut``: the assertion swept across the data phase of a write, late in the cycle included, with HWDATA changed at the assertion, checked on the DAC after the next sync
+   * - C3
+     - A STATUS read back to back behind a channel write reads bit 1 as 0, because the FIFO counts the push only after the edge at which the read samples the status word.
+     - minor
+     - Bit 1 counts a write from the edge that completes it, through the commit stages, and the FIFO's fill one cycle longer than it lasts, since the chain's busy flag crosses on a synchronizer of its own.
+     - top bench ``status_busy``
+   * - C4
+     - The interface, the specification and the integration notes still stated the four-cycle hold-off and a rule on chain words launched with or before the sync word. A write to position 0 issued in the sync word's cycle leaves the head three cycles after it and still lands with it.
+     - minor
+     - The rule is stated on issue order and, at the ports, on the 40-cycle bound and on writes completed after the sync.
+     - documents; top bench ``sync_held`` and ``sync_hops``
+   * - C5
+     - After ``rst_n`` falls, a write popped just before the clear request reaches the ``clk`` side can still be in the launch delay when the chain reset clears it, so "writes taken from the FIFO are completed" is false for a compute reset. Nothing changes at the ports, since the tile's settings are reset.
+     - minor
+     - The sentence is kept for ``hresetn`` alone.
+     - top bench ``rst_n_alone``
+   * - C6
+     - The plan argued that the synchronized reset is low at the push whenever the response flip-flops could have been metastable. A fall just before the completing edge makes that edge's sample itself metastable. The property still holds, since those flip-flops then belong to the next transfer, whose push is gated by the next sample, but a reset on the commit stages from ``hresetn`` would let a metastable stage drive the pointer enable.
+     - minor
+     - The argument is stated edge by edge, and the commit stages take no reset from ``hresetn``.
+     - reasoning only; metastability is not simulated

@@ -184,14 +184,15 @@ input budget of the bus signals (see Port budgets).
        input is taken, ``sync`` is ignored and the DAC ports show zero. STATUS bit 0 falls after it.
    * - ``hresetn`` low, alone
      - The register bank, the AHB-Lite slave and all writes still in the FIFO are cleared, while the tiles keep
-       running with their last settings. HREADYOUT is high, HRESP is OKAY and no transfer is taken. Readback then
+       running with their last settings. HREADYOUT is high, HRESP is OKAY, no transfer is taken, and a write whose
+       data phase the assertion cuts is abandoned. Readback then
        shows the reset values rather than the tile settings, and a later sync lands the tile settings again.
    * - ``hresetn`` released
      - The first transfer, in the first ``hclk`` cycle after the release, is recorded. Its data phase has wait states
        until the internal fabric reset and the FIFO clearing have ended.
 
-With either reset, writes that the chain master took from the FIFO before the clear request reached the ``clk``
-side, at most three cycles after the assertion, are still completed.
+With ``hresetn`` alone, writes that the chain master took from the FIFO before the clear request reached the
+``clk`` side, at most three cycles after the assertion, are still completed.
 
 Sync and input slots
 --------------------

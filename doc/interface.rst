@@ -72,7 +72,7 @@ Registers
      - 1
      - R
      - 0
-     - configuration busy: a write in the FIFO or on a chain
+     - configuration busy: a write in the FIFO or on a chain, from the edge that completes it
    * - 0x100 + 0x10·c
      - FTW
      - 31:0
@@ -138,7 +138,7 @@ Requests that meet
    * - write then read of one address, back to back
      - the read returns the written value, with no wait state
    * - write to a channel register and ``sync``
-     - the write lands with that sync if its chain word was launched with or before the sync word; the chain master issues no write in the four cycles after a sync word, so a later write waits for the next sync on every channel. The cycle at which an AHB write reaches the chain is not fixed, since it crosses clock domains; a write completed on the bus 40 ``clk`` cycles before ``sync`` always lands
+     - the chain master issues writes in bus order, and the write lands with that sync on its channel if it was issued with or before the sync word; a write issued later waits for the next sync. This holds at any sync spacing, so every landing takes the same writes on every channel, and they are the first ones in bus order. The cycle at which an AHB write is issued is not fixed, since it crosses clock domains; a write completed on the bus 40 ``clk`` cycles before ``sync`` always lands, and a write completed at or after the edge that samples ``sync`` never lands with it
    * - ``sync`` high for several cycles
      - each cycle starts a landing; the last one decides, and the phase restarts at each
    * - two writes to one register before a sync
@@ -159,14 +159,14 @@ Resets
    * - event
      - behaviour
    * - ``rst_n`` low
-     - within 16 cycles every DAC port shows zero, ``slot_phase`` is low, every tile's settings and the bank's channel registers return to zero, and the FIFO is cleared. Writes that the chain master took from the FIFO before the request reached it, at most three cycles after the assertion, are completed
+     - within 16 cycles every DAC port shows zero, ``slot_phase`` is low, every tile's settings and the bank's channel registers return to zero, and the FIFO is cleared
    * - ``rst_n`` released
      - the internal reset is held for at least 64 more cycles and then released along the chains; the top then launches one internal landing. Until that landing no baseband input is taken, DAC ports show zero, ``sync`` is ignored, and channel registers answer ERROR
    * - first cycle after the internal landing
      - the first slot is the cycle after the landing, and it is taken; the first channel write after STATUS bit 0
        falls is accepted
    * - ``hresetn`` low
-     - the bank, the slave and every write still in the FIFO are cleared; the tiles keep running with their last settings; a later sync lands those settings again
+     - the bank, the slave and every write still in the FIFO are cleared; the tiles keep running with their last settings; a later sync lands those settings again; a write whose data phase the assertion cuts is abandoned and reaches no tile
    * - ``hresetn`` released
      - the first transfer, in the first ``hclk`` cycle after the release, is recorded; its data phase has wait states until the internal fabric reset and the FIFO clearing have ended
 

@@ -150,7 +150,7 @@ The register bank lives in the top on ``hclk`` and holds the written value of ev
 readback. A write to a channel register also enters an asynchronous FIFO to the compute domain (Gray pointers,
 8 entries), where the chain master turns it into one chain message. The FIFO entry carries the register's whole
 value after the write, so byte and halfword writes, merged in the bank by their byte lanes, reach the tile
-correctly. When the FIFO is full the slave inserts wait states.
+correctly. When the FIFO is full, counting the writes on their way into it, the slave inserts wait states.
 
 Chains
 ~~~~~~
@@ -186,8 +186,16 @@ landing cycle loads the active copy from the chain data.
 the sync word into the two north chains with ``sync_wait`` = 3 and into the two south chains one cycle later, so
 all north tiles land in one cycle L and all south tiles in L + 1, which matches the feedthrough. With ``sync`` high
 in port cycle S, L is S + 6, and every DAC port shows the new settings and the restarted phase from port cycle
-S + 20 on. The chain master issues no write in the four cycles after a sync word. Every write launched with or
-before the sync word therefore lands with it on every channel, and every later write waits for the next sync.
+S + 20 on.
+
+The chain master pops the FIFO in order and issues at most one write a cycle, in the sync word of that cycle if
+there is one. A write to the tile at position p of its chain (0 next to the centre column, 3 at the far end) leaves
+the chain head 3 − p cycles after it is issued, so every write reaches its shadow register five cycles after the
+edge that issues it (six in the south chains), whichever tile takes it. A write issued with or before a
+sync word therefore lands with it, and a write issued after it waits for the next sync, at any sync spacing. Each
+landing takes the same writes on every channel, and they are the first ones in bus order. A chain head carries one
+write a cycle, so a write waits while an earlier one on its chain is due at the head in the same cycle. That wait
+lasts at most three cycles and does not depend on ``sync``.
 
 Input slots
 ~~~~~~~~~~~
@@ -218,6 +226,14 @@ Fabric reset and the FIFO
 address-phase registers are reset by it directly, so the first transfer after the release is recorded. The rest of
 the ``hclk`` logic is reset through a synchronizer, and the slave inserts wait states in a data phase until that
 reset and the FIFO clearing have ended.
+
+A write that completes on the bus enters the FIFO two ``hclk`` edges later, and only if the synchronizer of
+``hresetn`` saw it high at the edge that completed the write. A write whose data phase the assertion cuts is
+abandoned, as AMBA requires, since the master in reset drives HWDATA freely. The assertion is asynchronous and can
+leave the address-phase and response flip-flops metastable at one edge. What they hold then reaches the FIFO's write
+pointer and entries three edges later, through the two commit stages, gated by ``hresetn`` as sampled at the next
+edge, which is low because a reset lasts at least four cycles. The commit stages take no reset from ``hresetn``. The slave counts the writes in the commit stages against the FIFO's free entries, and STATUS
+bit 1 counts a write from the edge that completes it.
 
 A reset of either domain clears the FIFO without tearing a pointer in the other domain. The clear request is the
 AND of the two reset inputs, inverted, and it passes a synchronizer into each domain. Each side clears its own

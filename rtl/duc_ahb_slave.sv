@@ -14,8 +14,7 @@ module duc_ahb_slave (
   input  logic        compute_in_reset,
   input  logic        chain_busy,
   input  logic        fifo_blocked,
-  input  logic        fifo_full,
-  input  logic        fifo_almost_full,
+  input  logic [3:0]  fifo_used,
   input  logic        fifo_pending,
   output logic        fifo_push,
   output logic [37:0] fifo_entry,
@@ -59,6 +58,7 @@ module duc_ahb_slave (
   logic        decide_write;
   logic        decide_channel;
   logic        decide_error;
+  logic [3:0]  queued;
   logic        room;
   logic        fail;
   logic        hold;
@@ -71,6 +71,10 @@ module duc_ahb_slave (
   logic [31:0] data;
   logic [31:0] merged;
   logic [31:0] write_value;
+
+  logic [2:1]  commit_valid;
+  logic [37:0] commit_entry [2:1];
+  logic        pending_seen;
 
   // synchronizers
   duc_sync_cell u_reset_sync (
@@ -141,8 +145,9 @@ module duc_ahb_slave (
   assign decide_channel = waiting ? ap_channel : address_channel;
   assign decide_error = waiting ? ap_error : address_error;
 
-  // a write leaving this cycle takes one more entry
-  assign room = write_done ? ~(fifo_full | fifo_almost_full) : ~fifo_full;
+  // writes in the fifo and on their way to it, the one leaving this cycle included
+  assign queued = fifo_used + 4'(write_done) + 4'(commit_valid[1]) + 4'(commit_valid[2]);
+  assign room = queued < 4'd8;
   assign fail = reset_done & (decide_error | (decide_channel & compute_reset_seen));
   assign hold = ~reset_done | (decide_channel & decide_write & (fifo_blocked | ~room));
 
@@ -171,7 +176,15 @@ module duc_ahb_slave (
 
   // read data
   // a read right behind a write to the same register takes the merged value
-  assign status = {30'd0, fifo_pending | chain_busy_seen, compute_reset_seen};
+  // Busy covers a write from the edge that completes it: on its way to the
+  // fifo, in the fifo, and one cycle longer than the fifo holds it, since the
+  // chain's busy flag crosses on a synchronizer of its own and may be seen a
+  // cycle after the read pointer.
+  always_ff @(posedge hclk) begin
+    pending_seen <= fifo_pending;
+  end
+
+  assign status = {30'd0, write_done | (|commit_valid) | fifo_pending | pending_seen | chain_busy_seen, compute_reset_seen};
   assign read_channel = waiting ? ap_channel : address_channel;
   assign read_status = waiting ? ap_status : address_status;
   assign bank_read_index = waiting ? ap_index : ahb_haddr[7:2];
@@ -219,9 +232,23 @@ module duc_ahb_slave (
   assign bank_write_index = ap_index;
   assign bank_write_value = write_value;
 
-  // a clear request that arrives in the last cycle of a write drops its push;
-  // the clear would discard the entry anyway
-  assign fifo_push = write_done & ~fifo_blocked;
-  assign fifo_entry = {ap_index, write_value};
+  // write commit
+  // A completed write enters the fifo two edges later, and only if the reset
+  // synchronizer saw hresetn high at the edge that completed it, so a data
+  // phase that the assertion cuts is abandoned. The assertion is asynchronous
+  // and may leave the address-phase, ready and done flip-flops metastable at
+  // one edge. What they hold then reaches the write pointer and the entries
+  // three edges later, through these two stages, gated by hresetn as sampled
+  // at the edge after, which is low. The stages therefore take no reset from
+  // hresetn. A clear in progress drops the push as well.
+  always_ff @(posedge hclk) begin
+    commit_valid[1] <= write_done;
+    commit_entry[1] <= {ap_index, write_value};
+    commit_valid[2] <= commit_valid[1];
+    commit_entry[2] <= commit_entry[1];
+  end
+
+  assign fifo_push = commit_valid[2] & reset_done & ~fifo_blocked;
+  assign fifo_entry = commit_entry[2];
 
 endmodule

@@ -24,9 +24,20 @@ module duc_chain_master (
   logic [1:0]       staged_register;
   logic [31:0]      staged_value;
   logic [1:0]       staged_position;
-  logic [2:0]       holdoff;
+  logic             slot_taken;
   logic [2:0]       flight;
   logic             issue;
+
+  logic [3:1]       delay_valid;
+  logic [3:1][1:0]  delay_chain;
+  logic [3:1][1:0]  delay_position;
+  logic [3:1][1:0]  delay_register;
+  logic [3:1][31:0] delay_value;
+
+  logic [3:0]       launch_write;
+  logic [3:0][1:0]  launch_write_position;
+  logic [3:0][1:0]  launch_write_register;
+  logic [3:0][31:0] launch_write_value;
 
   logic [3:0]       launch_valid;
   logic [3:0][1:0]  launch_hop;
@@ -50,9 +61,7 @@ module duc_chain_master (
   assign sync_word = landing_launch | (sync_sample & sync_enable);
 
   // staged entry
-  // a write leaves with the next word unless a sync word went out in the last
-  // four cycles; it may ride in a sync word itself
-  assign issue = staged_valid & (holdoff == 3'd0);
+  assign issue = staged_valid & ~slot_taken;
   assign fifo_pop = fifo_valid & chain_rst_n & (~staged_valid | issue);
 
   always_ff @(posedge clk) begin
@@ -76,13 +85,54 @@ module duc_chain_master (
   // position 0 is the tile next to the centre column
   assign staged_position = staged_channel[2] ? staged_channel[1:0] : ~staged_channel[1:0];
 
+  // launch delay
+  // A write to the tile at position p leaves the head 3 - p cycles after it
+  // is issued, so that it reaches its shadow register at the same edge on
+  // every tile. It then lands with the sync word that it was issued with and
+  // every later one, and with no earlier one, at any sync spacing. Stage k
+  // holds the write issued k cycles ago until its launch.
   always_ff @(posedge clk) begin
-    if (!chain_rst_n) begin
-      holdoff <= 3'd0;
-    end else if (sync_word) begin
-      holdoff <= 3'd4;
-    end else if (holdoff != 3'd0) begin
-      holdoff <= holdoff - 3'd1;
+    delay_valid[1] <= chain_rst_n & issue & (staged_position != 2'd3);
+    delay_chain[1] <= staged_channel[3:2];
+    delay_position[1] <= staged_position;
+    delay_register[1] <= staged_register;
+    delay_value[1] <= staged_value;
+    for (int k = 2; k <= 3; k++) begin
+      delay_valid[k] <= chain_rst_n & delay_valid[k - 1] & (delay_position[k - 1] != 2'(4 - k));
+      delay_chain[k] <= delay_chain[k - 1];
+      delay_position[k] <= delay_position[k - 1];
+      delay_register[k] <= delay_register[k - 1];
+      delay_value[k] <= delay_value[k - 1];
+    end
+  end
+
+  // a chain head carries one write a cycle, so a write waits while an
+  // earlier one on its chain is due at the head in the same cycle
+  always_comb begin
+    slot_taken = 1'b0;
+    for (int k = 1; k <= 3; k++) begin
+      if (delay_valid[k] && delay_chain[k] == staged_channel[3:2]
+          && {1'b0, delay_position[k]} + 3'(k) == {1'b0, staged_position}) begin
+        slot_taken = 1'b1;
+      end
+    end
+  end
+
+  // the write due at each head
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      launch_write[x] = issue & (staged_channel[3:2] == x[1:0]) & (staged_position == 2'd3);
+      launch_write_position[x] = staged_position;
+      launch_write_register[x] = staged_register;
+      launch_write_value[x] = staged_value;
+      for (int k = 1; k <= 3; k++) begin
+        if (delay_valid[k] && delay_chain[k] == x[1:0] && delay_position[k] == 2'(3 - k)) begin
+          launch_write[x] = 1'b1;
+          launch_write_position[x] = delay_position[k];
+          launch_write_register[x] = delay_register[k];
+          launch_write_value[x] = delay_value[k];
+        end
+      end
     end
   end
 
@@ -104,7 +154,7 @@ module duc_chain_master (
   // launch registers
   always_ff @(posedge clk) begin
     for (int x = 0; x < 4; x++) begin
-      launch_valid[x] <= chain_rst_n & issue & (staged_channel[3:2] == x[1:0]);
+      launch_valid[x] <= chain_rst_n & launch_write[x];
       launch_sync[x] <= chain_rst_n & sync_word;
       launch_rst_n[x] <= chain_rst_n;
     end
@@ -112,10 +162,10 @@ module duc_chain_master (
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 4; x++) begin
-      if (issue && staged_channel[3:2] == x[1:0]) begin
-        launch_hop[x] <= staged_position;
-        launch_register[x] <= staged_register;
-        launch_data[x] <= staged_value;
+      if (launch_write[x]) begin
+        launch_hop[x] <= launch_write_position[x];
+        launch_register[x] <= launch_write_register[x];
+        launch_data[x] <= launch_write_value[x];
       end
     end
   end

@@ -6,8 +6,7 @@ module duc_config_fifo (
   input  logic        push,
   input  logic [37:0] push_entry,
   output logic        write_blocked,
-  output logic        write_full,
-  output logic        write_almost_full,
+  output logic [3:0]  write_used,
   output logic        write_pending,
   input  logic        pop,
   output logic        read_valid,
@@ -115,8 +114,7 @@ module duc_config_fifo (
   assign read_binary_seen[0] = ^read_gray_seen[3:0];
 
   assign used = write_binary - read_binary_seen;
-  assign write_full = used[3];
-  assign write_almost_full = used == 4'd7;
+  assign write_used = used;
   assign write_pending = used != 4'd0;
 
   // read side

@@ -33,8 +33,7 @@ module sherman_duc (
   logic             fifo_push;
   logic [37:0]      fifo_entry;
   logic             fifo_blocked;
-  logic             fifo_full;
-  logic             fifo_almost_full;
+  logic [3:0]       fifo_used;
   logic             fifo_pending;
   logic             fifo_pop;
   logic             fifo_valid;
@@ -93,8 +92,7 @@ module sherman_duc (
     .compute_in_reset(compute_in_reset),
     .chain_busy      (chain_busy),
     .fifo_blocked    (fifo_blocked),
-    .fifo_full       (fifo_full),
-    .fifo_almost_full(fifo_almost_full),
+    .fifo_used       (fifo_used),
     .fifo_pending    (fifo_pending),
     .fifo_push       (fifo_push),
     .fifo_entry      (fifo_entry),
@@ -124,8 +122,7 @@ module sherman_duc (
     .push             (fifo_push),
     .push_entry       (fifo_entry),
     .write_blocked    (fifo_blocked),
-    .write_full       (fifo_full),
-    .write_almost_full(fifo_almost_full),
+    .write_used       (fifo_used),
     .write_pending    (fifo_pending),
     .pop              (fifo_pop),
     .read_valid       (fifo_valid),
