@@ -162,7 +162,8 @@ Resets
 ``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Both are active low. Each must stay asserted
 for at least four ``hclk`` cycles. Both clocks must run while either reset is asserted, because a reset of either
 domain clears the configuration FIFO and each side of the FIFO clears its pointer on its own clock while the other
-side is blocked. At power-up both resets are asserted together.
+side is blocked. Either clock may stop and restart while neither reset is asserted; writes wait in the FIFO until
+both run, and none is lost. At power-up both resets are asserted together.
 
 ``rst_n`` may be asserted and released at any time, asynchronously to both clocks, and passes a synchronizer
 inside. ``hresetn`` is asserted asynchronously and must be released synchronously to ``hclk``, within the 900 ps
@@ -180,16 +181,18 @@ input budget of the bus signals (see Port budgets).
        and STATUS bit 0 reads 1.
    * - ``rst_n`` released
      - The internal reset is held for at least 64 more cycles and released along the chains, and the top then
-       launches one internal landing, about 77 ``clk`` cycles after the release. Until that landing no baseband
+       launches one internal landing, 77 ``clk`` cycles after the first ``clk`` edge after the release (78 when the
+       synchronizer resolves late). Until that landing no baseband
        input is taken, ``sync`` is ignored and the DAC ports show zero. STATUS bit 0 falls after it.
    * - ``hresetn`` low, alone
      - The register bank, the AHB-Lite slave and all writes still in the FIFO are cleared, while the tiles keep
-       running with their last settings. HREADYOUT is high, HRESP is OKAY, no transfer is taken, and a write whose
-       data phase the assertion cuts is abandoned. Readback then
+       running with their last settings. From the first ``hclk`` edge at which ``hresetn`` is low, HREADYOUT is high
+       and HRESP is OKAY, no transfer is taken, and a write whose data phase the assertion cuts is abandoned. Readback then
        shows the reset values rather than the tile settings, and a later sync lands the tile settings again.
    * - ``hresetn`` released
-     - The first transfer, in the first ``hclk`` cycle after the release, is recorded. Its data phase has wait states
-       until the internal fabric reset and the FIFO clearing have ended.
+     - The first transfer, in the first ``hclk`` cycle after the release, is recorded. Until the internal fabric reset
+       has ended, two ``hclk`` cycles after the release, every data phase has wait states. A channel write's data
+       phase also waits for the FIFO clearing, which ends at most seven ``hclk`` cycles after the release.
 
 With ``hresetn`` alone, writes that the chain master took from the FIFO before the clear request reached the
 ``clk`` side, at most three cycles after the assertion, are still completed.

@@ -66,13 +66,21 @@ Registers
      - 0
      - R
      - 1
-     - compute domain in reset (until the landing after reset)
+     - compute domain in reset (until the landing after reset); reads 0 from at most six ``hclk`` cycles after the
+       internal landing
    * - 0x004
      - STATUS
      - 1
      - R
      - 0
-     - configuration busy: a write in the FIFO or on a chain, from the edge that completes it
+     - configuration busy: a write in the FIFO or on a chain, from the edge that completes it; with no sync in the
+       meantime, reads 0 from at most twelve ``hclk`` cycles after the last write completes
+   * - 0x004
+     - STATUS
+     - 31:2
+     - R
+     - 0
+     - read 0
    * - 0x100 + 0x10·c
      - FTW
      - 31:0
@@ -101,9 +109,9 @@ Registers
 Reads return the bank, that is, the last written value of every channel register, whether or not a sync has landed
 it. Every other address is unmapped. A read or write of an unmapped address, a write to ID or STATUS, and a transfer
 with HSIZE above a word or with an address not aligned to its size get the two-cycle ERROR response (HREADYOUT
-low with HRESP high, then both high). Byte and
-halfword writes change only their byte lanes, and the tile receives the register's whole value after the merge.
-Written bits above a register's width are dropped.
+low with HRESP high, then both high). Byte and halfword writes change only their byte lanes, and the tile receives
+the register's whole value after the merge. The slave is little-endian: byte offset n is on HWDATA and HRDATA bits
+8n + 7:8n. Written bits above a register's width are dropped.
 
 Settings take effect at the next landing. FTW is the phase step per output sample, so the DAC carrier is
 FTW/2^32 × 2 GHz. POFF shifts the phase by POFF/2^16 of a turn.
@@ -148,7 +156,7 @@ Requests that meet
    * - any access while the compute domain is in reset (STATUS bit 0)
      - ID and STATUS answer normally; channel registers get ERROR and hold their reset values
    * - write during fabric reset
-     - none can happen: while ``hresetn`` is low HREADYOUT is high, HRESP is OKAY, and no transfer is taken
+     - none can happen: from the first ``hclk`` edge at which ``hresetn`` is low, HREADYOUT is high and HRESP is OKAY, and no transfer is taken
 
 Resets
 ~~~~~~
@@ -159,16 +167,16 @@ Resets
    * - event
      - behaviour
    * - ``rst_n`` low
-     - within 16 cycles every DAC port shows zero, ``slot_phase`` is low, every tile's settings and the bank's channel registers return to zero, and the FIFO is cleared
+     - within 16 cycles every DAC port shows zero, ``slot_phase`` is low, every tile's settings and the bank's channel registers return to zero, and the FIFO is cleared. Channel accesses whose address phase comes six or more ``hclk`` cycles after ``rst_n`` falls get ERROR. An earlier one may complete with OKAY, or wait until then and get ERROR, and a write that completes with OKAY is cleared with the bank
    * - ``rst_n`` released
      - the internal reset is held for at least 64 more cycles and then released along the chains; the top then launches one internal landing. Until that landing no baseband input is taken, DAC ports show zero, ``sync`` is ignored, and channel registers answer ERROR
    * - first cycle after the internal landing
      - the first slot is the cycle after the landing, and it is taken; the first channel write after STATUS bit 0
        falls is accepted
    * - ``hresetn`` low
-     - the bank, the slave and every write still in the FIFO are cleared; the tiles keep running with their last settings; a later sync lands those settings again; a write whose data phase the assertion cuts is abandoned and reaches no tile
+     - the bank, the slave and every write still in the FIFO are cleared, and the tiles keep running with their last settings, which a later sync lands again. From the first ``hclk`` edge at which ``hresetn`` is low, HREADYOUT is high and HRESP is OKAY. A write whose data phase the assertion cuts is abandoned and reaches no tile
    * - ``hresetn`` released
-     - the first transfer, in the first ``hclk`` cycle after the release, is recorded; its data phase has wait states until the internal fabric reset and the FIFO clearing have ended
+     - the first transfer, in the first ``hclk`` cycle after the release, is recorded. Until the internal fabric reset has ended, two ``hclk`` cycles after the release, every data phase has wait states; a channel write's data phase also waits for the FIFO clearing, which ends at most seven ``hclk`` cycles after the release
 
 Tile ``duc_tile``
 -----------------
