@@ -39,7 +39,10 @@ set_output_delay {*}$clk_outside -min 0 [get_ports slot_phase]
 
 # fabric interface
 # hresetn is released synchronously to hclk (AMBA rule) and resets the address phase synchronously, so it is
-# timed as a bus input; its paths into the clk domain fall under the crossing bounds below
+# timed as a bus input; its paths into the clk domain fall under the crossing bounds below. That timing holds for
+# the release only. The assertion is asynchronous and may leave the slave's address-phase and response flip-flops
+# metastable, and they reach the fifo only through the slave's two commit stages, gated by the hresetn
+# synchronizer, so the assertion needs no exception of its own.
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set_input_delay {*}$hclk_outside -max 900 $fabric_inputs
