@@ -66,7 +66,9 @@
       "+test=sync_odd",
       "+test=fifo_full",
       "+test=gaps",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=sync_held",
+      "+test=hresetn_cut +then=status_busy"
     ]
   },
   "spec": "doc/specification.rst",
