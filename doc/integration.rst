@@ -5,11 +5,10 @@ Sherman-DUC is delivered as one hard macro, ``sherman_duc``, which holds sixteen
 tile ``duc_tile`` and the top logic with the AHB-Lite register interface, the configuration chains, sync and reset
 distribution and the compute-clock tree. These notes give what the chip around it must provide and what it can rely
 on. Ports and registers are specified in :doc:`interface` and the design in :doc:`specification`. Measured
-figures come from run r12, in which ``make signoff`` rebuilt and signed off both levels from a clean checkout and
-built the views. r12 repeated every figure of r11, the first such run, and the tile's figures equal those of r09. A
-few figures that these runs did not change name the run that first gave them. Release 1.0.1 has the same layouts:
-r15, its clean-checkout run, rebuilt the tile's stream byte for byte and the top to r12's figures. Its timing models
-and the figures that they move, the top's slack among them, are r15's.
+figures come from run r19, in which ``make signoff`` rebuilt and signed off both levels of release 1.0.2 from a
+clean checkout and built the views, unless a figure names its run. Release 1.0.2 changed the top logic only. Its
+tile is release 1.0.1's, rebuilt byte for byte, so the tile's figures are those of r12 and r15, and a few figures
+that no run since has changed name the run that first gave them.
 
 Views
 -----
@@ -110,49 +109,49 @@ Arrivals are in ps from the macro's clock pin.
      - FF
      - run
    * - ``clk``, mean arrival at the top logic's registers
-     - 390.1
-     - 289.5
-     - 232.3
-     - r12, r15 sign-off
+     - 390.3
+     - 289.0
+     - 231.3
+     - r19 sign-off
    * - ``clk``, range at the top logic's registers
-     - 381.5 to 395.6
+     - 384.6 to 395.9
      - --
-     - 223.6 to 238.0
-     - r12, r15 final stage
+     - 226.6 to 235.7
+     - r19 final stage
    * - ``clk``, largest offset of a port register from the mean
-     - 1.7
+     - 2.9
+     - 2.4
      - 2.1
-     - 2.5
-     - r12 sign-off
+     - r19 sign-off
    * - ``clk``, arrival at the tiles' clock pins
-     - 224.7 to 227.7
+     - 227.4 to 230.0
      - --
-     - 153.6 to 156.6
-     - r12, r15 final stage
+     - 155.9 to 158.5
+     - r19 final stage
    * - ``clk``, late arrival at all registers (insertion delay is the upper end)
-     - 408.1 to 448.2
-     - 300.2 to 345.8
-     - 238.4 to 287.7
-     - r12, r15 clock-tree script
-   * - ``clk``, skew over all 57,363 registers
-     - 40.2
-     - 45.5
-     - 49.3
-     - r12, r15 clock-tree script
+     - 411.9 to 450.6
+     - 303.6 to 347.9
+     - 241.8 to 289.7
+     - r19 clock-tree script
+   * - ``clk``, skew over all 57,477 registers
+     - 38.8
+     - 44.3
+     - 47.9
+     - r19 clock-tree script
    * - ``hclk``, mean arrival at the top logic's registers
-     - 120.6
-     - 88.3
-     - 70.6
-     - r12, r15 sign-off
+     - 134.5
+     - 99.0
+     - 79.4
+     - r19 sign-off
    * - ``hclk``, largest offset of a port register from the mean
-     - 5.2
-     - 4.7
-     - 4.6
-     - r12 sign-off
+     - 3.4
+     - 2.8
+     - 2.6
+     - r19 sign-off
 
 The sign-off figures lie midway between early and late arrival. The clock-tree script (``make measure-clock-tree``)
 times the whole hierarchy with the 5% late derate applied, against limits of 590 ps insertion delay and 100 ps skew.
-Its 57,363 registers are 57,056 in the tiles and 307 in the top logic. Inside a tile, the tile sign-off (r12)
+Its 57,477 registers are 57,056 in the tiles and 421 in the top logic. Inside a tile, the tile sign-off (r12)
 gave a mean of 192.1 ps from its ``clk`` pin to its registers at SS, 21.0 ps of skew, and port registers within
 9.8 ps of the mean.
 
@@ -332,10 +331,10 @@ check counts each budget from the exact early or late clock arrival of its refer
      - run
    * - ``duc_tile``
      - -1.3 to +2.4 ps (inputs -1.3 to +2.4, outputs -0.7 to +1.7)
-     - r15
+     - r15, r19
    * - ``sherman_duc``
-     - -11.4 to +1.5 ps (inputs -0.9 to +1.5, outputs -11.4 to +1.3)
-     - r15
+     - -11.4 to +1.4 ps (inputs -0.7 to +1.4, outputs -11.4 to +1.1)
+     - r19
 
 A positive difference means that the model reads more slack than the macro has. Both checks fail on a model that
 reads more than 3 ps above or more than 25 ps below sign-off in any group. The inputs' residue comes from the scalar
@@ -352,7 +351,7 @@ Scan test
 All flip-flops of the macro are scan flip-flops, on 34 chains. ``scan_in[31:0]`` and ``scan_out[31:0]`` carry the
 tile chains, four a column, which enter above the north tile of the column and leave below its south tile. Bits 32
 and 33 are the chains of the top logic, at north centre. The lengths below come from the scan check on the netlists
-of the routed databases (r12) and agree with the scan reports of both levels.
+of the routed databases (r19) and agree with the scan reports of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -374,14 +373,14 @@ of the routed databases (r12) and agree with the scan reports of both levels.
      - not inverted
    * - 32
      - ``clk``
-     - 307
+     - 421
      - top logic
      - inverted
    * - 33
      - ``hclk``
-     - 1,179
+     - 1,258
      - top logic
-     - inverted
+     - not inverted
 
 A tile's chains 0 to 3 hold 891, 892, 891 and 892 flip-flops (r12). In ``shift`` both clocks run at 100 MHz and
 ``scan_en`` is held at 1, and in functional operation it is held at 0. Because the constraints treat ``scan_en`` as a
@@ -410,8 +409,8 @@ VDD   16.756 + 43.2·i for i = 0 to 14, and 643.156         20.835 + 41.67·j fo
 VSS   5.956 + 43.2·i for i = 0 to 15                       20.835 + 41.67·j for j = 0 to 5
 ====  ===================================================  ====================================
 
-In the sustained sixteen-channel workload of the top bench the macro draws 337.5 mW at TT (0.70 V, 25 C), 333.6 mW
-of it in the tiles (r12). That is 482 mA into the ``VDD`` bumps and out of the ``VSS`` bumps.
+In the sustained sixteen-channel workload of the top bench the macro draws 337.9 mW at TT (0.70 V, 25 C), 333.6 mW
+of it in the tiles (r19). That is 483 mA into the ``VDD`` bumps and out of the ``VSS`` bumps.
 
 The static drop was analysed at 0.70 V with the workload power of each level (20.85 mW for a tile, r12), from ideal
 sources at the bumps for the top and, for the tile, at the via stacks of the top grid on the M5 straps of the tile
@@ -420,7 +419,7 @@ sources at the bumps for the top and, for the tile, at the via stacks of the top
 =============================================  ===  ================  ================
 level                                          run  ``VDD``           ``VSS``
 =============================================  ===  ================  ================
-top, from the bumps                            r12  2.31% (16.2 mV)   1.62% (11.3 mV)
+top, from the bumps                            r19  2.31% (16.2 mV)   1.62% (11.3 mV)
 tile, from the via stacks of the top grid      r12  0.26% (1.8 mV)    0.31% (2.1 mV)
 macro                                               2.57%             1.93%
 left of 3% for the chip's drop to the bumps         0.43% (3.0 mV)    1.07% (7.5 mV)
@@ -453,13 +452,14 @@ therefore reach the die edge only across the port strip, between the via stacks 
 Not checked
 -----------
 
-Sign-off passed at both levels in r12 and r15, and ``signoff run --release`` passed at both levels on the databases
-of each. The following were not run or not judged:
+Sign-off passed at both levels in r12, r15 and r19, and ``signoff run --release`` passed at both levels on the
+databases of each. The following were not run or not judged:
 
 * DRC ran on windows of 10 um that the sign-off command samples. On r12's layouts, five draws covered 79 of the
   tile's 84 windows and at least 1,022 of the top's 1,742, and every draw passed. The windows never drawn, most of
   the keep-out and the die's side margins among them, were not read. Markers in rules that stock ASAP7 blocks break
-  too (47,211 in 13 rules in the tile and 330,948 in 17 rules at the top, r12) were not judged.
+  too (47,211 in 13 rules in the tile and 330,948 in 17 rules at the top, r12) were not judged. On r19's top, which
+  differs from r12's in the top logic's region, only the default draw was read (327,282 such markers in 18 rules).
 * ASAP7 has no antenna rules, and no antenna check was made.
 * ASAP7 has no LVS deck. Sign-off traced the layout's metal and vias to the cells' pins and extracted no device.
 * The clock-domain crossings were checked for their structure and in simulation. No metastability simulation was

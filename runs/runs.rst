@@ -28,6 +28,10 @@ r15  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.
 r15  sherman_duc  signoff    +51.7     0    +12.2      0         0    1,227 (top's own)  :doc:`r15_clean_signoff`
 r16  duc_tile     groute     +16.6     0    +15.2      0         --   4,147 (59.2%)      :doc:`r16_tile_power_trials`
 r17  duc_tile     routed     +36.8     0    +3.7       0         --   4,147 (59.2%)      :doc:`r17_tile_power_route`
+r18  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r18_config_path`
+r18  sherman_duc  signoff    +52.0     0    +12.9      0         0    1,391 (top's own)  :doc:`r18_config_path`
+r19  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r19_clean_signoff`
+r19  sherman_duc  signoff    +53.6     0    +12.8      0         0    1,389 (top's own)  :doc:`r19_clean_signoff`
 ===  ===========  =========  ========  ===  =========  ========  ===  =================  =====================
 
 r07 was stopped in detailed routing; its slack is that of global routing, and 21 is the router's own count.
@@ -56,3 +60,12 @@ r16 and r17 are release 1.1's development runs on the tile's power. r16 judged e
 project's power estimate, and its row is the run of all three from synthesis. r17 routed that tile, and its slack is
 the flow's own, on its extraction. Neither was signed off. Their flow changes were taken out again before the repairs
 of the configuration path, so that those are laid out on release 1.0.1's tile, and stay in the history at ``4d86c5a``.
+
+r18 is the development run of release 1.0.2, which repairs the top's configuration path: the tile rebuilt from
+release 1.0.1's flow, the top from synthesis on it, and both signed off (the top after one crossing name was
+corrected, :doc:`r18_config_path`).
+
+r19 is release 1.0.2's ``make signoff`` from a clean checkout of ``b6ec3d8``. Its top was placed differently from
+r18's, from the same databases, and its sign-off failed only on r18's block models. Release 1.0.2 is the commit
+tagged ``v1.0.2``, which adds to ``0571bb3`` (r19's block models and recorded figures) only documents and run
+records (:doc:`r19_clean_signoff`).
