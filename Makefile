@@ -193,9 +193,11 @@ ci: model-check function-tile function-top ci-tile sherman_duc-place sherman_duc
 
 # every level to GDS, then sign-off and the project's own netlist and layout checks; hours, so outside CI
 .PHONY: signoff
-# The top is made by a second make, so that it reads the views of the tile just routed.
+# The top is made by a second make, so that it reads the views of the tile just routed; the second make is
+# seen to read them before it builds.
 signoff:
 	$(MAKE) tile-final tile-views tile-paths
+	$(MAKE) sherman_duc-routed-views
 	$(MAKE) sherman_duc-final sherman_duc-gds
 	status=0; \
 	$(MAKE) check-sources || status=1; \

@@ -20,10 +20,13 @@ else
 SHERMAN_DUC_VIEWS_FROM := $(notdir $(SHERMAN_DUC_TILE_DB)) of the tile
 SHERMAN_DUC_TILE_VIEWS := $(SHERMAN_DUC_VIEWS)
 endif
-SHERMAN_DUC_TILE_LEF ?= $(SHERMAN_DUC_TILE_VIEWS)/duc_tile.lef
-SHERMAN_DUC_TILE_LIB_SLOW ?= $(SHERMAN_DUC_TILE_VIEWS)/duc_tile_slow.lib
-SHERMAN_DUC_TILE_LIB_TYPICAL ?= $(SHERMAN_DUC_TILE_VIEWS)/duc_tile_typical.lib
-SHERMAN_DUC_TILE_LIB_FAST ?= $(SHERMAN_DUC_TILE_VIEWS)/duc_tile_fast.lib
+# These are exported to the stages, so they are set here and never taken from the environment: a make that runs
+# this one (make signoff) has chosen them before the tile was routed, and would pass on the views of the placed tile.
+# A command-line setting still overrides them.
+SHERMAN_DUC_TILE_LEF := $(SHERMAN_DUC_TILE_VIEWS)/duc_tile.lef
+SHERMAN_DUC_TILE_LIB_SLOW := $(SHERMAN_DUC_TILE_VIEWS)/duc_tile_slow.lib
+SHERMAN_DUC_TILE_LIB_TYPICAL := $(SHERMAN_DUC_TILE_VIEWS)/duc_tile_typical.lib
+SHERMAN_DUC_TILE_LIB_FAST := $(SHERMAN_DUC_TILE_VIEWS)/duc_tile_fast.lib
 
 SHERMAN_DUC_VERILOG ?= $(addprefix $(SHERMAN_DUC_ROOT)/rtl/,sherman_duc.sv duc_ahb_slave.sv duc_register_bank.sv \
   duc_config_fifo.sv duc_chain_master.sv duc_reset_control.sv duc_sync_cell.sv duc_clock_gate.sv)
@@ -71,6 +74,14 @@ sherman_duc-always:
 sherman_duc-views: $(SHERMAN_DUC_TILE_LEF) $(SHERMAN_DUC_TILE_LIB_SLOW) $(SHERMAN_DUC_TILE_LIB_FAST) \
   $(SHERMAN_DUC_TILE_LIB_TYPICAL)
 	@echo "tile views from $(SHERMAN_DUC_VIEWS_FROM): $(SHERMAN_DUC_TILE_VIEWS)"
+# fails unless every tile view that the top's stages read is the routed tile's own, from its flow
+.PHONY: sherman_duc-routed-views
+sherman_duc-routed-views:
+	@for view in $(SHERMAN_DUC_TILE_LEF) $(SHERMAN_DUC_TILE_LIB_SLOW) $(SHERMAN_DUC_TILE_LIB_TYPICAL) \
+	  $(SHERMAN_DUC_TILE_LIB_FAST); do \
+	  case " $(SHERMAN_DUC_ROUTED_VIEWS) " in *" $$view "*) test -f $$view || { echo "FAIL $$view is missing"; exit 1; } ;; \
+	  *) echo "FAIL the top reads $$view, not the routed tile's view in $(SHERMAN_DUC_TILE_BUILD)/views"; exit 1 ;; esac; \
+	done; echo "PASS the top reads the routed tile's views in $(SHERMAN_DUC_TILE_BUILD)/views"
 sherman_duc-synth: $(SHERMAN_DUC_BUILD)/1_synth.odb
 sherman_duc-floorplan: $(SHERMAN_DUC_BUILD)/2_floorplan.odb
 sherman_duc-pins: $(SHERMAN_DUC_BUILD)/3_pins.odb
@@ -110,8 +121,8 @@ $(SHERMAN_DUC_BUILD)/1_synth.odb: $(SHERMAN_DUC_STAMPS)/1_synth
 	@mkdir -p $(SHERMAN_DUC_LOGS)
 	rm -rf $(SHERMAN_DUC_ORFS)
 	start=$$(date +%s); \
-	env -i PATH="$(PATH)" HOME="$(HOME)" make -C $(SHERMAN_DUC_FLOW_HOME) \
-	  DESIGN_CONFIG=$(SHERMAN_DUC_FLOW)/config.mk WORK_HOME=$(SHERMAN_DUC_ORFS) NUM_CORES=$(SHERMAN_DUC_THREADS) \
+	cd $(SHERMAN_DUC_ROOT) && env -i PATH="$(PATH)" HOME="$(HOME)" make -f $(SHERMAN_DUC_FLOW_HOME)/Makefile \
+	  FLOW_HOME=$(SHERMAN_DUC_FLOW_HOME) DESIGN_CONFIG=$(SHERMAN_DUC_FLOW)/config.mk WORK_HOME=$(SHERMAN_DUC_ORFS) NUM_CORES=$(SHERMAN_DUC_THREADS) \
 	  SHERMAN_DUC_ROOT=$(SHERMAN_DUC_ROOT) SHERMAN_DUC_VERILOG="$(SHERMAN_DUC_VERILOG)" \
 	  SHERMAN_DUC_TILE_LEF=$(SHERMAN_DUC_TILE_LEF) SHERMAN_DUC_TILE_LIB_SLOW=$(SHERMAN_DUC_TILE_LIB_SLOW) \
 	  DONT_USE_CELLS="$(SHERMAN_DUC_DONT_USE)" synth > $(SHERMAN_DUC_LOGS)/1_synth.log 2>&1 \
