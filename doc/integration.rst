@@ -5,7 +5,7 @@ Sherman-DUC is delivered as one hard macro, ``sherman_duc``, which holds sixteen
 tile ``duc_tile`` and the top logic with the AHB-Lite register interface, the configuration chains, sync and reset
 distribution and the compute-clock tree. These notes give what the chip around it must provide and what it can rely
 on. Ports and registers are specified in :doc:`interface` and the design in :doc:`specification`. Measured
-figures come from run r19, in which ``make signoff`` rebuilt and signed off both levels of release 1.0.2 from a
+figures come from run r20, in which ``make signoff`` rebuilt and signed off both levels of release 1.0.2 from a
 clean checkout and built the views, unless a figure names its run. Release 1.0.2 changed the top logic only. Its
 tile is release 1.0.1's, rebuilt byte for byte, so the tile's figures are those of r12 and r15, and a few figures
 that no run since has changed name the run that first gave them.
@@ -109,45 +109,45 @@ Arrivals are in ps from the macro's clock pin.
      - FF
      - run
    * - ``clk``, mean arrival at the top logic's registers
-     - 390.3
-     - 289.0
-     - 231.3
-     - r19 sign-off
+     - 391.2
+     - 290.2
+     - 232.7
+     - r20 sign-off
    * - ``clk``, range at the top logic's registers
-     - 384.6 to 395.9
+     - 385.1 to 400.6
      - --
-     - 226.6 to 235.7
-     - r19 final stage
+     - 226.6 to 241.1
+     - r20 final stage
    * - ``clk``, largest offset of a port register from the mean
-     - 2.9
-     - 2.4
-     - 2.1
-     - r19 sign-off
+     - 6.1
+     - 6.6
+     - 6.8
+     - r20 sign-off
    * - ``clk``, arrival at the tiles' clock pins
-     - 227.4 to 230.0
+     - 223.8 to 226.6
      - --
-     - 155.9 to 158.5
-     - r19 final stage
+     - 153.5 to 155.7
+     - r20 final stage
    * - ``clk``, late arrival at all registers (insertion delay is the upper end)
-     - 411.9 to 450.6
-     - 303.6 to 347.9
-     - 241.8 to 289.7
-     - r19 clock-tree script
+     - 412.1 to 450.4
+     - 303.7 to 347.7
+     - 241.8 to 289.5
+     - r20 clock-tree script
    * - ``clk``, skew over all 57,477 registers
-     - 38.8
-     - 44.3
-     - 47.9
-     - r19 clock-tree script
+     - 38.3
+     - 44.0
+     - 47.7
+     - r20 clock-tree script
    * - ``hclk``, mean arrival at the top logic's registers
-     - 134.5
-     - 99.0
-     - 79.4
-     - r19 sign-off
+     - 135.1
+     - 99.4
+     - 79.6
+     - r20 sign-off
    * - ``hclk``, largest offset of a port register from the mean
-     - 3.4
-     - 2.8
-     - 2.6
-     - r19 sign-off
+     - 4.9
+     - 3.7
+     - 3.2
+     - r20 sign-off
 
 The sign-off figures lie midway between early and late arrival. The clock-tree script (``make measure-clock-tree``)
 times the whole hierarchy with the 5% late derate applied, against limits of 590 ps insertion delay and 100 ps skew.
@@ -331,15 +331,15 @@ check counts each budget from the exact early or late clock arrival of its refer
      - run
    * - ``duc_tile``
      - -1.3 to +2.4 ps (inputs -1.3 to +2.4, outputs -0.7 to +1.7)
-     - r15, r19
+     - r15, r20
    * - ``sherman_duc``
-     - -11.4 to +1.4 ps (inputs -0.7 to +1.4, outputs -11.4 to +1.1)
-     - r19
+     - -11.6 to +1.4 ps
+     - r20
 
 A positive difference means that the model reads more slack than the macro has. Both checks fail on a model that
 reads more than 3 ps above or more than 25 ps below sign-off in any group. The inputs' residue comes from the scalar
 check arcs, which hold one value for every register that an input reaches. At the block's ``dac_data`` ports the
-model reads up to 11.4 ps less hold slack than sign-off, because the block's own sign-off reads one tile model a
+model reads up to 11.6 ps less hold slack than sign-off, because the block's own sign-off reads one tile model a
 corner for both sides and so times the tiles' outputs with their late delay in hold too. There the model's figure
 is the correct one. The models of release 1.0 carried no on-chip variation in their check arcs and one clock-to-output
 delay for both sides, and the tightened check reads them up to 29.1 ps optimistic in the tile and 42.9 ps in the
@@ -351,7 +351,7 @@ Scan test
 All flip-flops of the macro are scan flip-flops, on 34 chains. ``scan_in[31:0]`` and ``scan_out[31:0]`` carry the
 tile chains, four a column, which enter above the north tile of the column and leave below its south tile. Bits 32
 and 33 are the chains of the top logic, at north centre. The lengths below come from the scan check on the netlists
-of the routed databases (r19) and agree with the scan reports of both levels.
+of the routed databases (r20) and agree with the scan reports of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +410,7 @@ VSS   5.956 + 43.2·i for i = 0 to 15                       20.835 + 41.67·j fo
 ====  ===================================================  ====================================
 
 In the sustained sixteen-channel workload of the top bench the macro draws 337.9 mW at TT (0.70 V, 25 C), 333.6 mW
-of it in the tiles (r19). That is 483 mA into the ``VDD`` bumps and out of the ``VSS`` bumps.
+of it in the tiles (r20). That is 483 mA into the ``VDD`` bumps and out of the ``VSS`` bumps.
 
 The static drop was analysed at 0.70 V with the workload power of each level (20.85 mW for a tile, r12), from ideal
 sources at the bumps for the top and, for the tile, at the via stacks of the top grid on the M5 straps of the tile
@@ -419,7 +419,7 @@ sources at the bumps for the top and, for the tile, at the via stacks of the top
 =============================================  ===  ================  ================
 level                                          run  ``VDD``           ``VSS``
 =============================================  ===  ================  ================
-top, from the bumps                            r19  2.31% (16.2 mV)   1.62% (11.3 mV)
+top, from the bumps                            r20  2.31% (16.2 mV)   1.62% (11.3 mV)
 tile, from the via stacks of the top grid      r12  0.26% (1.8 mV)    0.31% (2.1 mV)
 macro                                               2.57%             1.93%
 left of 3% for the chip's drop to the bumps         0.43% (3.0 mV)    1.07% (7.5 mV)
@@ -452,14 +452,14 @@ therefore reach the die edge only across the port strip, between the via stacks 
 Not checked
 -----------
 
-Sign-off passed at both levels in r12, r15 and r19, and ``signoff run --release`` passed at both levels on the
+Sign-off passed at both levels in r12, r15 and r20, and ``signoff run --release`` passed at both levels on the
 databases of each. The following were not run or not judged:
 
 * DRC ran on windows of 10 um that the sign-off command samples. On r12's layouts, five draws covered 79 of the
   tile's 84 windows and at least 1,022 of the top's 1,742, and every draw passed. The windows never drawn, most of
   the keep-out and the die's side margins among them, were not read. Markers in rules that stock ASAP7 blocks break
-  too (47,211 in 13 rules in the tile and 330,948 in 17 rules at the top, r12) were not judged. On r19's top, which
-  differs from r12's in the top logic's region, only the default draw was read (327,282 such markers in 18 rules).
+  too (47,211 in 13 rules in the tile and 330,948 in 17 rules at the top, r12) were not judged. On r20's top, which
+  differs from r12's in the top logic's region, only the default draw was read (327,237 such markers in 18 rules).
 * ASAP7 has no antenna rules, and no antenna check was made.
 * ASAP7 has no LVS deck. Sign-off traced the layout's metal and vias to the cells' pins and extracted no device.
 * The clock-domain crossings were checked for their structure and in simulation. No metastability simulation was

@@ -37,8 +37,16 @@ parts in ten thousand of the wire length, and ended one iteration earlier::
     r18: [INFO GPL-0101]    Iter: 313, overflow: 0.194, keep resizer changes at: 1, HPWL: 66338271
 
 A second placement from the same checkout as r18 (``/work/main``) into another build folder repeated r18's
-placement report exactly, so the placement follows the folder of the checkout and not the build folder. The
-tile's flow repeated byte for byte in both folders. Why the top's placer depends on the folder was not found.
+placement report exactly. This record first concluded that the placement follows the folder of the checkout. It
+does not: r19's top read other tile views than r18's. ``flow/sherman_duc.mk`` exported the names of the tile's LEF
+and Liberty views set with ``?=``. In ``make signoff`` the first make chose them while no routed tile existed, as the
+views that the top's flow writes from the tile's database into ``build/flow/sherman_duc/views/``, and the second
+make took them from the environment, so that r19's top was placed and routed against those views and not against
+the tile flow's (4,460 lines of the slow Liberty view differ, the first a pin capacitance of 0.6443 against 0.5768
+fF), while its sign-off and hand-off read the tile flow's views. r18's top was built with the routed tile in place
+and read the tile flow's views. Placements of r18's top from ``/work/main`` and from a copy of the checkout in
+``/tmp/clean_r19`` gave the same database. Commit ``569d18d`` removes the cause, and r20 is its ``make signoff``
+(:doc:`r20_clean_signoff`).
 
 =====================================  ==============  ==============
 top, final stage                       r18             r19
@@ -103,4 +111,4 @@ Not checked
 -----------
 
 Only each level's default DRC draw was read on r19's layouts. The worst setup path at the top is still a baseband
-input into a tile (``bb_q[112]`` into tile 7). Why the top's placement depends on the checkout's folder is open.
+input into a tile (``bb_q[112]`` into tile 7). r19's layout of the top is not the one that the flow builds.

@@ -32,6 +32,8 @@ r18  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.
 r18  sherman_duc  signoff    +52.0     0    +12.9      0         0    1,391 (top's own)  :doc:`r18_config_path`
 r19  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r19_clean_signoff`
 r19  sherman_duc  signoff    +53.6     0    +12.8      0         0    1,389 (top's own)  :doc:`r19_clean_signoff`
+r20  duc_tile     signoff    +20.7     0    +0.36      0         0    4,244 (61.1%)      :doc:`r20_clean_signoff`
+r20  sherman_duc  signoff    +52.0     0    +12.9      0         0    1,391 (top's own)  :doc:`r20_clean_signoff`
 ===  ===========  =========  ========  ===  =========  ========  ===  =================  =====================
 
 r07 was stopped in detailed routing; its slack is that of global routing, and 21 is the router's own count.
@@ -65,7 +67,10 @@ r18 is the development run of release 1.0.2, which repairs the top's configurati
 release 1.0.1's flow, the top from synthesis on it, and both signed off (the top after one crossing name was
 corrected, :doc:`r18_config_path`).
 
-r19 is release 1.0.2's ``make signoff`` from a clean checkout of ``b6ec3d8``. Its top was placed differently from
-r18's, from the same databases, and its sign-off failed only on r18's block models. Release 1.0.2 is the commit
-tagged ``v1.0.2``, which adds to ``0571bb3`` (r19's block models and recorded figures) only documents and run
-records (:doc:`r19_clean_signoff`).
+r19 is a ``make signoff`` from a clean checkout of ``b6ec3d8``. Its top read the views of the placed tile, not the
+routed tile's, and its sign-off failed only on r18's block models (:doc:`r19_clean_signoff`).
+
+r20 is release 1.0.2's sign-off run: ``make signoff`` from a clean checkout of ``569d18d``, in which the top reads
+the routed tile's views. It rebuilt r18's layouts of both levels byte for byte in their figures, gave SIGNOFF PASS at
+both levels with every script passing, and found the committed views equal to the rebuilt ones
+(:doc:`r20_clean_signoff`). Release 1.0.2 is ``569d18d`` with the documents and run records that follow it.

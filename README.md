@@ -7,34 +7,29 @@ bypassable inverse-sinc FIR. Sixteen copies of the hardened tile `duc_tile` sit 
 `sherman_duc`, which holds the AHB-Lite register interface, the configuration chains, and sync and reset
 distribution.
 
-![sherman_duc routed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r19_top_final.png)
+![sherman_duc routed: sixteen tiles, top logic at north centre, PLL keep-out at south centre](runs/images/r20_top_final.png)
 
-**Release 1.0.2 is signed off.** `make signoff`, run once as one command from a clean checkout of commit `b6ec3d8`
-into an empty build folder (run r19), rebuilt both levels to GDS, built the hand-off views, gave SIGNOFF PASS for
-the tile, and every project script passed, flat timing across the hierarchy among them. The top's sign-off in that
-run failed only `rebuilt`: the block's Liberty models under `views/` came from the development run r18, whose top
-was placed from another folder and differs from r19's (see Tools). Commit `0571bb3` takes r19's models and
-recorded figures and changes nothing else. At `0571bb3`, in the same clone and on r19's databases, the top's
-sign-off passed, and `signoff run --release` passed at both levels. Release 1.0.2 repairs three defects of the
-top's configuration path (see Release 1.0.2), and its tile is release 1.0.1's, which r19 rebuilt byte for byte.
-Release 1.0.1 is tagged `v1.0.1` (run r15) and release 1.0 `v1.0` (run r12). Every figure below is from r19 unless
-its row names another run, and the picture is of r19's layout. Runs are recorded in `runs/`. The tile power work of
-runs r16 and r17 (clock clusters, RVT flops, hop budgets) is recorded there but is not in the flow, which builds
-release 1.0.1's tile.
+**Release 1.0.2 is signed off.** `make signoff`, run once as one command from a clean checkout of commit `569d18d`
+into an empty build folder (run r20), rebuilt both levels to GDS, built the hand-off views, gave SIGNOFF PASS at
+both levels, the check that the committed views equal the rebuilt ones included, and every project script passed,
+flat timing across the hierarchy among them. Release 1.0.2 is commit `569d18d` with the documents and run records that follow it. Release 1.0.1 is tagged `v1.0.1` (run r15) and release 1.0
+`v1.0` (run r12). Every figure below is from r20 unless its row names another run, and the picture is of r20's
+layout. Runs are recorded in `runs/`. The tile power work of runs r16 and r17 (clock clusters, RVT flops, hop
+budgets) is recorded there but is not in the flow, which builds release 1.0.1's tile.
 
-| target | specification | measured (r19) |
+| target | specification | measured (r20) |
 |---|---|---|
 | throughput, top | 32 DAC samples per cycle | 32 (top bench, sustained workload) |
 | throughput, tile | 2 DAC samples per cycle | 2 (tile bench, sustained workload) |
 | extra latency | at most 22 cycles, equal on all channels | 18 on every channel |
 | tile cells | about 27,000 | 26,927 after synthesis, 27,507 placed, 28,629 routed |
-| top's own cells | about 10,000 | 9,180 after synthesis, 10,290 routed (without taps and fill) |
-| compute clock 1.0 GHz at SS, 5% OCV | setup slack ≥ 0 | tile +20.7 ps, top +53.6 ps, flat +36.6 ps |
-| hold at FF | hold slack ≥ 0 | tile +0.36 ps, top +12.8 ps, flat +12.7 ps |
-| scan shift at 100 MHz | setup and hold slack ≥ 0 | tile +9,020.7 and +0.36 ps, top +621.9 and +12.8 ps |
+| top's own cells | about 10,000 | 9,180 after synthesis, 10,299 routed (without taps and fill) |
+| compute clock 1.0 GHz at SS, 5% OCV | setup slack ≥ 0 | tile +20.7 ps, top +52.0 ps, flat +36.5 ps |
+| hold at FF | hold slack ≥ 0 | tile +0.36 ps, top +12.9 ps, flat +12.7 ps |
+| scan shift at 100 MHz | setup and hold slack ≥ 0 | tile +9,020.7 and +0.36 ps, top +620.8 and +12.9 ps |
 | tile-to-tile hold margin | at least 100 ps | 152.6 ps at FF, flat, worst of 1,036 hops |
-| clock skew and insertion | 100 ps and 590 ps block-wide | 38.8 ps and 450.6 ps at SS over 57,477 registers |
-| SLVT share | at most 35% of cells | 0% (LVT 31.6%, RVT 68.4% of 468,354 cells) |
+| clock skew and insertion | 100 ps and 590 ps block-wide | 38.3 ps and 450.4 ps at SS over 57,477 registers |
+| SLVT share | at most 35% of cells | 0% (LVT 31.6%, RVT 68.4% of 468,363 cells) |
 | tile utilization | 58% at RTL freeze | 57.7% placed, 61.1% routed, of 64.368 × 110.16 um |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.26% (VDD) and 0.31% (VSS) fed at the top's stacks, top 2.31% and 1.62% |
 | DRC, LVS | no error beyond a stock block's | 0 at both levels, LVS pass at both levels |
@@ -51,33 +46,14 @@ the tiles by their Liberty views.
 
 ## Release 1.0.2
 
-Release 1.0.2 changes the top logic only, to repair three defects of the configuration path that simulation of the
-top showed with legal stimulus (run record r18). A `sync` held high, or repeated within four cycles, kept every
-write in the FIFO and could stall the bus, because the chain master issued no write in the four cycles after each
-sync word. A write whose data phase `hresetn` cut could still reach its tile with the data that the master drove in
-reset. A STATUS read right behind a channel write read bit 1 as idle. The chain master now delays a write to the
+Release 1.0.2 changes the top logic's configuration path and nothing else. The chain master delays a write to the
 tile at chain position p by 3 − p cycles, so that every write reaches its shadow register at the same edge on every
-tile and no hold-off is needed. A completed write enters the FIFO two `hclk` edges later, only if the `hresetn`
-synchronizer saw it high at the completing edge, and STATUS counts it as busy from that edge. The change of the
-landing mechanism was reviewed against the requirements (design review, rows C1 to C6). The top bench has three new
-tests for these cases, `sync_held`, `hresetn_cut` and `status_busy`, each of which fails on release 1.0.1's RTL. The
-interface manual and the integration notes now also state the bounds at the ports that a reader would otherwise
-have to guess, such as when HREADYOUT rises after the `hresetn` assertion and how soon STATUS falls.
-
-| figure | release 1.0.1 (r15) | release 1.0.2 (r19) |
-|---|---|---|
-| top's own cells, after synthesis and routed | 7,787 and 9,025 | 9,180 and 10,290 |
-| top's cell area | 1,226.5 um² | 1,389.4 um² |
-| setup at SS, top | +51.7 ps | +53.6 ps |
-| hold at FF, top | +12.2 ps | +12.8 ps |
-| scan shift setup at SS, top | +592.7 ps | +621.9 ps |
-| flat timing, setup at SS and hold at FF | +36.9 and +12.2 ps | +36.6 and +12.7 ps |
-| worst tile-to-tile hop, hold at FF | 152.6 ps | 152.6 ps |
-| clock skew and insertion at SS | 40.2 and 448.2 ps | 38.8 and 450.6 ps |
-| block power at TT | 337.5 mW | 337.9 mW |
-| static IR drop at the top | 2.31% and 1.62% | 2.31% and 1.62% |
-| STATUS bit 1 low after the last write | at most ten `hclk` cycles | at most twelve |
-| block timing models against sign-off | -11.4 to +1.5 ps | -11.4 to +1.4 ps |
+tile, whatever the spacing of `sync`. A completed write enters the FIFO two `hclk` edges later, and only if the
+`hresetn` synchronizer saw `hresetn` high at the completing edge. STATUS bit 1 counts a write as busy from its
+completing edge. The specification (sections Landing, and Fabric reset and the FIFO) and the interface manual give
+the behaviour and its bounds at the ports, and the design review's rows C1 to C6 cover the landing mechanism. The
+top bench tests it in `sync_held`, `hresetn_cut` and `status_busy`. The tile is release 1.0.1's, which r20 rebuilt
+byte for byte.
 
 ## Release 1.0.1
 
@@ -118,7 +94,7 @@ its minimum library. The setup and hold arcs hold the macro's inner 5% derates, 
 (section Timing models) say which derates, uncertainty, drivers and loads the chip applies. `make
 check-tile-model` and `make check-block-model` time each model alone against its level's own sign-off, port group
 by port group, in both modes at SS, TT and FF, and fail when a model reads more than 3 ps more slack than sign-off
-or more than 25 ps less. In r19 the tile's models read -1.3 to +2.4 ps from sign-off and the block's -11.4 to +1.4 ps.
+or more than 25 ps less. In r20 the tile's models read -1.3 to +2.4 ps from sign-off and the block's -11.6 to +1.4 ps.
 Release 1.0's models fail these checks in r15: they read up to 29.1 ps more slack than sign-off in the tile (88 of
 96 groups fail) and 42.9 ps in the block (74 of 84), by `make check-tile-model-1.0` and `make
 check-block-model-1.0`.
@@ -127,7 +103,7 @@ check-block-model-1.0`.
 
 - DRC reads the windows that `signoff` draws, 36 of 84 in the tile and 349 of 1,742 at the top in each run. On
   r12's layouts, five draws each passed, covering 79 of the tile's 84 windows and at least 1,022 of the top's 1,742
-  (59%, weighted to dense wiring). r15 repeated those layouts, and its draws passed too, uncounted. r19's top
+  (59%, weighted to dense wiring). r15 repeated those layouts, and its draws passed too, uncounted. r20's top
   differs from them in the top logic's region, and only the one default draw of each level was read on it. The
   rest, most of the keep-out and the die's side margins among them, was not read. Markers in rules that stock ASAP7 blocks also break are not judged.
 - ASAP7 has no antenna rules and no LVS deck. LVS traces the layout's metal and vias to every cell pin and extracts
@@ -165,10 +141,11 @@ specification derives both, and the sign-off limits hold them as goals.
 The project needs the installed `signoff` command, which is its sign-off, with Yosys (read_slang built in),
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog,
 KLayout and Python 3 with NumPy. Thread counts are pinned (four, six for the tile's detailed routing and eight for
-the top's), because the flow repeats exactly only at fixed counts. The top's global placement also depends on the
-folder of the checkout: in r18 and r19, checkouts in /work/main and in /tmp/clean_r19 synthesized and floorplanned
-the top to the same databases, byte for byte, and then placed it differently, while a second placement from
-/work/main into another build folder repeated r18's exactly. The tile repeated byte for byte in both.
+the top's), because the flow repeats exactly only at fixed counts. The top reads the routed tile's LEF and Liberty
+views from the tile's build folder (`build/flow/duc_tile/views/`). `flow/sherman_duc.mk` sets their names, which no
+environment variable overrides, and `make sherman_duc-routed-views`, which `make signoff` runs before the top, fails
+when any of them is another file. Both levels are synthesized from the checkout's root, so the netlists name their
+sources as `rtl/NAME.sv`. In r20 no database, netlist, parasitics, GDS or view held the checkout's path.
 
 ## Test
 
@@ -185,8 +162,9 @@ xcheck` runs the four-state reset check and `make scan-check` shifts every scan 
 measure` runs the straight-crossing, threshold-share, clock-tree and flat-timing scripts, and `make handoff` builds
 the hand-off views. `make signoff` builds every level from a clean checkout to GDS, checks the feed points of both
 sign-off configurations against the power grid (`make check-sources`), builds the hand-off views, runs `signoff` at
-both levels, checks both timing models against their sign-off, and runs all of these scripts. It took 2 h 43 min on
-15 cores (r19, with other runs beside it; r12 took 5 h 12 min on a slower machine) and runs outside CI. Each check that the project writes has
-a target or a sign-off fault on which it is seen to fail: `make xcheck-short-reset`, `make scan-check-broken`, `make
-measure-crossings-moved`, `make check-sources-edited`, `make check-block-model-cut-arc`, and `make
+both levels, checks both timing models against their sign-off, and runs all of these scripts. It took 1 h 59 min on
+15 cores (r20) and runs outside CI. Each check that the project writes has a target or a sign-off fault on which it
+is seen to fail: `make xcheck-short-reset`, `make scan-check-broken`, `make measure-crossings-moved`, `make
+check-sources-edited`, `make check-block-model-cut-arc`, `make
+sherman_duc-routed-views SHERMAN_DUC_TILE_LIB_SLOW=build/flow/sherman_duc/views/duc_tile_slow.lib`, and `make
 check-tile-model-1.0` and `make check-block-model-1.0`, which check release 1.0's models.
